@@ -522,8 +522,8 @@ Level  Gate                               Clock in     Enable                   
 =====  =================================  ===========  ================================  ==============================
 1      ``u_ingress.u_gate_input``         ``clk``      ``in_valid``                      input data, empty-byte count,
                                                                                          profile and header length
-1      ``u_gate_datapath``                ``clk``      ``s1_valid``, the delayed lookup  ``dp_clk``, all datapath
-                                                       or any datapath unit busy         units
+1      ``u_gate_datapath``                ``clk``      ``dp_open``, a register loaded    ``dp_clk``, all datapath
+                                                       a cycle ahead (below)             units
 1      ``u_gate_tables``                  ``clk``      table access pending, BIST        ``tbl_clk``, table access and
                                                        active, map or rule access busy   BIST logic
 1      ``u_map.g_macro[m].u_gate_desc``   ``clk``      the delayed lookup                descriptor registers of
@@ -539,12 +539,19 @@ Level  Gate                               Clock in     Enable                   
 Control flip-flops that must see every cycle stay on the ungated trunk: the
 valids, pointers, state machines, synchronizers and the reset stage.
 
-The root gate of the datapath opens from the registered valid ``s1_valid``,
-which is in time for edge 2. An enable taken straight from the ``in_valid``
-port would not be. A gate near the root is clocked 250 to 330 ps ahead of the
-leaf registers, and the port arrives 350 ps after the leaf clock, which leaves
-between -70 and +45 ps at SS. The input and profile registers therefore hang
-from the trunk under their own gate.
+The root gate of the datapath opens from one register, ``dp_open``, which is
+loaded a cycle ahead with ``in_valid``, ``s1_valid``, the delayed lookup, every
+datapath unit's busy and the reset. Each of those terms that is high in a
+cycle follows from a term of the cycle before (an input beat, an earlier
+stage, or the unit's own busy), so ``dp_open`` is high in every cycle in
+which a datapath register must load, and in at most one cycle more after the
+last. A gate near the root is clocked well ahead of the leaf registers: with
+the clock tree of run R10 the ungated registers sit about 430 ps below it,
+and an enable formed from the unit valids across the die missed the gating
+check by 165 ps after repair. From one register beside the gate the path is
+short. An enable taken straight from the ``in_valid`` port would not be in
+time either, since the port arrives 350 ps after the leaf clock. The input
+and profile registers therefore hang from the trunk under their own gate.
 
 The macros are enabled only for lookups, table accesses and BIST. At idle no
 macro is clocked with its enable high.

@@ -76,6 +76,11 @@ set ::clock_tree_built 1
 read_sdc $::env(HDS_FLOW_SDC)
 
 estimate_parasitics -placement
+
+# The scan enable reaches every scan flip-flop and clock gate once the
+# chains are stitched, and R10 left it at 459 ps of slew against 320 at
+# SS, so slew, capacitance and fanout are repaired before timing.
+repair_design_helper
 repair_timing_helper
 
 detailed_placement

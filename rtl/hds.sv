@@ -168,11 +168,21 @@ module hds #(
     .rst_out_n (trst_sync_n)
   );
 
-  // The datapath gate opens from registered valids only, never from a
-  // port, because it is clocked well ahead of the leaf registers.
+  // The datapath gate is clocked well ahead of the leaf registers, so its
+  // enable is one register beside it, loaded a cycle early. Every term
+  // that can be high in a cycle follows from a term of the cycle before:
+  // s1_valid and lookup_d1 from an input beat, each busy from an earlier
+  // stage or from itself. dp_open therefore covers each cycle in which
+  // the old enable was high, and adds at most one cycle after the last.
+  logic dp_open;
+
+  always_ff @(posedge clk) begin
+    dp_open <= in_valid | s1_valid | lookup_d1 | (|extractor_busy) | strip_busy | metadata_busy | realigner_busy | rst;
+  end
+
   hds_clock_gate u_gate_datapath (
     .clk         (clk),
-    .enable      (s1_valid | lookup_d1 | (|extractor_busy) | strip_busy | metadata_busy | realigner_busy | rst),
+    .enable      (dp_open),
     .test_enable (scan_en),
     .gated_clk   (dp_clk)
   );
