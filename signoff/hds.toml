@@ -148,6 +148,41 @@ sources.VSS = [
 ]
 
 # ======================================================================
+# Clock-domain crossings
+# ======================================================================
+
+# Request, acknowledge, reset flags and BIST status
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb.req_q", "u_ahb.rst_flag_seen_q", "u_regs.ack_q", "u_regs.rst_flag_q",
+          "u_tap.bist_request_q", "u_mbist.done_q", "u_mbist.fail_q", "u_mbist.fail_map_q"]
+reason = "single-bit flags of the AHB handshake and the BIST request, each held until seen across, through a two-flop synchronizer; the BIST status is stable once done is raised"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "trst_n"]
+modes  = ["func", "mbist"]
+reason = "asserted asynchronously and released through the reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "trst_n"]
+modes  = ["capture"]
+reason = "test_mode takes the reset synchronizers out, so the tester drives each reset straight to its registers and holds it through capture"
+
+# Request and acknowledge payloads
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb.req_addr_q", "u_ahb.req_write_q", "u_ahb.req_wdata_q"]
+reason = "held from the request until its acknowledge returns; the clk side loads from them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.ack_rdata_q", "u_regs.ack_error_q"]
+reason = "held from the acknowledge until the request falls; the hclk side loads from them only after the synchronized acknowledge"
+
+# ======================================================================
 # Test insertion
 # ======================================================================
 
