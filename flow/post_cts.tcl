@@ -76,6 +76,7 @@ set ::clock_tree_built 1
 read_sdc $::env(HDS_FLOW_SDC)
 
 estimate_parasitics -placement
+source [file join [file dirname [info script]] port_skew.tcl]
 
 # The scan enable reaches every scan flip-flop and clock gate once the
 # chains are stitched, and R10 left it at 459 ps of slew against 320 at

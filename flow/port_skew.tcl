@@ -1,0 +1,192 @@
+# ----------------------------------------------------------------------
+# port_skew.tcl: port registers moved toward the mean clock arrival
+# ----------------------------------------------------------------------
+
+# Sourced by post_cts.tcl once the constraints are read on the built
+# tree. The port registers hang from a few clock gates (input, realigner
+# output, metadata output) and from the trunk. In R10 the input group
+# sat 47 to 78 ps after the mean arrival at SS, outside the sign-off
+# window of 5% of the period. A gate whose group is late is moved up the
+# tree, one buffer at a time, onto the net that drives its buffer. A
+# trunk register that is late alone is moved the same way.
+
+proc hds_arrival {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    foreach transition {rise fall} {
+        set path [sta::vertex_worst_arrival_path_rf $vertex $transition max]
+        if {$path ne "NULL" && [string first "clk ^ (clock prop)" [sta::Path_tag $path]] >= 0} {
+            return [sta::time_sta_ui [sta::Path_arrival $path]]
+        }
+    }
+    return ""
+}
+
+proc hds_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# The clock net one buffer above a net, or "" at a gate or the port
+proc hds_parent_net {net} {
+    set driver [hds_driver $net]
+    if {$driver eq ""} {
+        return ""
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] && ![string match CLKBUF* [[$inst getMaster] getName]]} {
+        return ""
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        return ""
+    }
+    return [$input getNet]
+}
+
+# The clock gate above a register, or "" for the trunk
+proc hds_gate_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {1} {
+        set driver [hds_driver $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set gate [$driver getInst]
+        if {[string match ICG* [[$gate getMaster] getName]]} {
+            return $gate
+        }
+        set net [hds_parent_net $net]
+        if {$net eq ""} {
+            return ""
+        }
+    }
+}
+
+proc hds_mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc hds_clock_mean {} {
+    sta::find_timing_cmd 1
+    set values {}
+    foreach pin [all_registers -edge_triggered -clock_pins -rise_clock clk] {
+        set value [hds_arrival $pin]
+        if {$value ne ""} {
+            lappend values $value
+        }
+    }
+    return [hds_mean $values]
+}
+
+# ======================================================================
+# Port registers by clock gate
+# ======================================================================
+
+# The registers behind the data ports, from one path to each endpoint
+set port_cells {}
+foreach path [find_timing_paths -from [get_ports {in_*}] -path_delay max \
+                  -group_path_count 5000 -endpoint_path_count 1] {
+    lappend port_cells [[get_property $path endpoint] instance]
+}
+foreach path [find_timing_paths -to [get_ports {out_* meta_*}] -path_delay max \
+                  -group_path_count 5000 -endpoint_path_count 1] {
+    lappend port_cells [[get_property $path startpoint] instance]
+}
+set ::hds_port_groups [dict create]
+set ::hds_trunk_registers {}
+set seen [dict create]
+foreach cell $port_cells {
+    if {$cell eq "NULL" || [dict exists $seen $cell]} {
+        continue
+    }
+    dict set seen $cell 1
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} {
+        continue
+    }
+    if {![string match *DFF* [[$inst getMaster] getName]] && ![string match SDF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set entry [list $inst [$cell find_pin CLK]]
+    set gate [hds_gate_of $inst]
+    if {$gate eq ""} {
+        lappend ::hds_trunk_registers $entry
+    } else {
+        dict lappend ::hds_port_groups [$gate getName] $entry
+    }
+}
+
+proc hds_group_offset {registers mean} {
+    sta::find_timing_cmd 1
+    set values {}
+    foreach entry $registers {
+        set value [hds_arrival [lindex $entry 1]]
+        if {$value ne ""} {
+            lappend values [expr {$value - $mean}]
+        }
+    }
+    return [list [hds_mean $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+# ======================================================================
+# Late gates up the tree
+# ======================================================================
+
+set block [ord::get_db_block]
+set mean [hds_clock_mean]
+dict for {gate_name registers} $::hds_port_groups {
+    set gate [$block findInst $gate_name]
+    for {set step 0} {$step < 4} {incr step} {
+        lassign [hds_group_offset $registers $mean] offset least most
+        utl::info FLW 160 [format "port skew: %s, %d registers, %.1f to %.1f ps from the mean (mean offset %.1f)" \
+            $gate_name [llength $registers] $least $most $offset]
+        if {$offset < 20.0} {
+            break
+        }
+        set clock_pin [$gate findITerm CLK]
+        set parent [hds_parent_net [$clock_pin getNet]]
+        if {$parent eq ""} {
+            break
+        }
+        $clock_pin disconnect
+        $clock_pin connect $parent
+        estimate_parasitics -placement
+        utl::info FLW 161 "port skew: $gate_name clocked from [$parent getName]"
+    }
+}
+
+# ======================================================================
+# Late trunk registers
+# ======================================================================
+
+set moved 0
+foreach entry $::hds_trunk_registers {
+    lassign $entry inst pin
+    set clock_pin [$inst findITerm CLK]
+    sta::find_timing_cmd 1
+    set value [hds_arrival $pin]
+    if {$value eq "" || $value - $mean < 30.0} {
+        continue
+    }
+    set parent [hds_parent_net [$clock_pin getNet]]
+    if {$parent eq ""} {
+        continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect $parent
+    incr moved
+}
+estimate_parasitics -placement
+utl::info FLW 162 "port skew: $moved of [llength $::hds_trunk_registers] trunk port registers moved up one buffer"
+
+set mean [hds_clock_mean]
+dict for {gate_name registers} $::hds_port_groups {
+    lassign [hds_group_offset $registers $mean] offset least most
+    utl::info FLW 163 [format "port skew: %s now %.1f to %.1f ps from the mean" $gate_name $least $most]
+}
+lassign [hds_group_offset $::hds_trunk_registers $mean] offset least most
+utl::info FLW 163 [format "port skew: trunk port registers now %.1f to %.1f ps from the mean" $least $most]
