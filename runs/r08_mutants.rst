@@ -14,27 +14,87 @@ Two more draws were run on the same bench while it was written, with
 ``--seed 2`` (26 of 30, exactly at the bar, and 20 of 20) and ``--seed 3``
 (28 of 30, and 19 of 20).
 
-The three survivors of the default draw are listed below, with what would
-catch them. None has been answered by a test yet.
+The RTL changed at commit 6d59a00, where the datapath root gate takes its
+enable from a register. On that commit the sign-off proof finishes for the
+``a_owned`` mutant and reports it equivalent, and the other two survivors
+stay. The survivors were then taken one by one, with the RTL left as it is.
+The table below gives the answer to each.
 
 =========================================================  =============================================
-Survivor                                                    Why the bench misses it
+Survivor                                                    Answer
 =========================================================  =============================================
-Clock of a pass-1 field gate in extractor 8 inverted        The register then loads half a cycle early
-                                                            from a value that is already stable, which a
-                                                            zero-delay simulation cannot tell apart. Gate
-                                                            level timing covers it.
-``a_owned`` stuck at 1 in the realigner's ``short_a``       ``short_a`` only adds to ``short_0`` and
-                                                            ``short_1`` in the drop decision, and
-                                                            ``issue`` is already off in those cases; the
-                                                            change looks redundant, but no proof decided it
-                                                            within the tool's minute.
-``lookup`` stuck at 1 in the rule macro's chip enable       The macro is then enabled every cycle. Its
-                                                            output is registered only after a read, so only
-                                                            power changes; the ports show nothing.
+Clock of a pass-1 field gate in extractor 8 inverted        Not answered, because no input sequence shows
+                                                            it at the ports. The inverted clock loads
+                                                            ``field_p1`` at the falling edge in cycle 5
+                                                            instead of at edge 6. The pass 1 window that
+                                                            feeds it changes only at rising edges, so the
+                                                            value loaded is the same. The metadata queue
+                                                            is its only reader and takes it at edge 7,
+                                                            and the next packet's fields load at edge 8
+                                                            or later. A queue write at edge 6 would need
+                                                            a sop one cycle earlier, which the ingress
+                                                            drops, or ``rst``, and every entry written in
+                                                            reset is written again before it is read.
+                                                            The gate's latch holds a low enable whenever
+                                                            the unit clock stops, so no extra load
+                                                            occurs.
+``a_owned`` stuck at 1 in the realigner's ``short_a``       Redundant, and now proved equivalent by the
+                                                            sign-off command. When ``a_owned`` is low,
+                                                            ``short_0`` or ``short_1`` already sets
+                                                            ``drop_short``, and ``issue`` is held low by
+                                                            its own ``a_owned`` term.
+``lookup`` stuck at 1 in the rule macro's chip enable       Caught by a new check in both macro models,
+                                                            which fails a run when one word is read in
+                                                            four cycles running. The macros are enabled
+                                                            only for lookups, table accesses and BIST
+                                                            (hds Specification, section 7.1). Lookups are
+                                                            at least two cycles apart, a table access
+                                                            takes one cycle and BIST never reads one word
+                                                            twice in a row, so a word is read in at most
+                                                            three cycles running. With the mutant the
+                                                            rule macro reads ``tbl_addr`` in every cycle.
 =========================================================  =============================================
 
-Coverage by all bench runs, from ``make coverage`` on the same commit::
+The redundancy of the second survivor was also checked on its own module.
+Yosys ``equiv_make``, with ``short_a`` left out of the matching, and
+``equiv_simple`` on ``hds_realigner`` against its mutated copy, with the
+registers as cut points, report::
+
+    Found 15648 $equiv cells in equiv:
+      Of those cells 15648 are proven and 0 are unproven.
+      Equivalence successfully proven!
+
+The same script reports one unproven cell (``issue``) when ``a_owned`` is
+held at 1 in ``issue`` instead, which shows that it can fail.
+
+With the model check, the idle run stops on the third survivor at once::
+
+    [5000] %Error: fakeram7_256x32.v:48: Assertion failed in hds_tb.dut.u_strip.u_sram.u_ram: macro enabled to read word 255 in four cycles running
+
+The check in the map model catches the mutant of the ``--seed 2`` draw that
+holds the chip enable of map macro 0 at 1. Every bench run passes with the
+check in place, and the eleven runs take 1.4 s together.
+
+The mutant check on the RTL of commit 6d59a00, with the bench before and
+after the model check, gives the counts below. Proved equivalents are given
+in parentheses.
+
+==============  ===================  ===================  ===================  ===================
+Draw            All, before          All, after           Control, before      Control, after
+==============  ===================  ===================  ===================  ===================
+default         28 of 30 (1)         29 of 30 (1)         20 of 20 (2)         20 of 20 (2)
+``--seed 2``    25 of 30 (2), fails  26 of 30 (2)         19 of 20 (1)         19 of 20 (1)
+``--seed 3``    28 of 30 (1)         28 of 30 (1)         19 of 20 (0)         19 of 20 (0)
+==============  ===================  ===================  ===================  ===================
+
+The extractor clock survivor remains in the default draw. The ``--seed 2``
+draw keeps four survivors in all modules and one in control logic, and
+stands exactly at the bar. Gate-level simulation was not run with the new
+check. Before reset acts, a netlist's random start can drive the enables
+for at most three cycles, which the check allows.
+
+Coverage by all bench runs, from ``make coverage`` on commit 0bde8af, is
+given below. It was not run again for the model check, which adds no RTL::
 
     PASS  coverage     3 of 3 items passed, 51 s
     lines_percent 99.7, branches_percent 98.9

@@ -33,4 +33,26 @@ module fakeram_256x64
       end
    end
 
+   // Enable check
+   // Lookups are at least two cycles apart, a table access takes one cycle
+   // and BIST never reads a word twice in a row, so one word is read in at
+   // most three cycles running. A longer run is an enable with no lookup,
+   // access or BIST behind it.
+   reg       read_last    = 1'b0;
+   reg [7:0] addr_last    = 8'd0;
+   reg [1:0] repeat_count = 2'd0;
+
+   always @(posedge clk) begin
+      if (ce_in === 1'b1 && we_in === 1'b0 && read_last && addr_in === addr_last) begin
+         if (repeat_count == 2'd2)
+            $error("macro enabled to read word %0d in four cycles running", addr_in);
+         else
+            repeat_count <= repeat_count + 2'd1;
+      end else begin
+         repeat_count <= 2'd0;
+      end
+      read_last <= ce_in === 1'b1 && we_in === 1'b0;
+      addr_last <= addr_in;
+   end
+
 endmodule
