@@ -130,7 +130,9 @@ Bench runs are named as in the specification, section 10.
        -70 to +45 ps at SS.
      - minor
      - The input and profile registers have their own gate on ``in_valid``
-       off the trunk. The root gate opens from the registered valid.
+       off the trunk. The root gate opens from ``dp_open``, one register
+       beside it that is loaded a cycle ahead (section 7.1 of the
+       specification).
      - still to come: clock-gating checks in placed and routed timing
    * - 12
      - The power ratios were to be measured at TT only, while the targets

@@ -630,10 +630,26 @@ Outline at 1.6:1                        about 224 x 140 um
 
 The flow's floorplan step applies the same rule to the netlist that it reads,
 with the scan flip-flops swapped in, and rounds the width and height to the
-track and row grid. Its outline is recorded in the run table, and the figures
-below that depend on the outline are given for about 224 x 140 um. The
-extractor count moves the size most, because each extractor beyond 16 adds
-its window multiplexer, align unit and registers.
+track and row grid. The extractor count moves the size most, because each
+extractor beyond 16 adds its window multiplexer, align unit and registers.
+
+The RTL is frozen at commit 6d59a00. The outline that follows from it, from
+the floorplan step of the sign-off build of that RTL, is given in the table
+below. After the freeze an RTL change needs a reason from a report, a review
+finding or a failing test.
+
+======================================  ==========================================
+Item                                    Frozen RTL (commit 6d59a00)
+======================================  ==========================================
+Synthesized standard cells              61,881 cells, 14,617 um2 with macros
+Scan-swapped cells and macros           9,709 um2 + 5,969 um2
+Core                                    231.120 x 144.720 um (1.597:1), 33,447.7 um2
+Starting utilization                    46.87%
+Die (2.16 um margin on each side)       235.440 x 149.040 um, die_area_um2 35,090.0
+======================================  ==========================================
+
+The figures below that depend on the outline were first worked out for about
+224 x 140 um, and the bump array of section 8.5 fits both.
 
 8.2 Pins
 --------
