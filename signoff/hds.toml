@@ -148,6 +148,16 @@ sources.VSS = [
 ]
 
 # ======================================================================
+# Structure
+# ======================================================================
+
+# AHB transfer type
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "AMBA AHB-Lite protocol, section 3.2: a slave that treats NONSEQ and SEQ alike and IDLE and BUSY alike reads only HTRANS[1]"
+
+# ======================================================================
 # Clock-domain crossings
 # ======================================================================
 
