@@ -7,14 +7,25 @@ CHECKS_THREADS ?= 4
 CHECKS_RESULTS ?= build/flow/results/asap7/hds/base
 
 # DB and NETLIST name the design that a check reads. Without them the
-# SLVT share reads the final database and the clock figures the clock
-# tree database.
-DB      ?=
-NETLIST ?=
+# SLVT share and the scan shift read the final database and the clock
+# figures the clock tree database. The scan shift takes its chain file
+# from SCAN_CHAINS, else from beside the design, and SCAN_CASE names a
+# faulty case from tests/cases on which it must fail.
+DB          ?=
+NETLIST     ?=
+SCAN_CHAINS ?=
+SCAN_CASE   ?=
 
-.PHONY: check-own check-fourstate check-bumps check-slvt check-clocks
+# The power ratios also read the final database, with the parasitics
+# that PARASITICS names: extract (OpenRCX on the routed database),
+# estimate (from global routing, before detailed routing) or a SPEF file.
+# POWER_CASE names a faulty case from tests/cases on which they must fail.
+PARASITICS ?= extract
+POWER_CASE ?=
 
-check-own: check-fourstate check-bumps check-slvt
+.PHONY: check-own check-fourstate check-bumps check-slvt check-clocks check-power check-scanshift
+
+check-own: check-fourstate check-bumps check-slvt check-scanshift check-power
 
 check-fourstate:
 	HDS_CHECKS_OUT=$(abspath $(CHECKS_OUT)) scripts/check_four_state
@@ -28,3 +39,14 @@ check-slvt:
 check-clocks:
 	HDS_DB=$(or $(DB),$(CHECKS_RESULTS)/4_cts.odb) \
 	    openroad -exit -no_init -no_splash -threads $(CHECKS_THREADS) scripts/check_clocks.tcl
+
+check-scanshift:
+	HDS_CHECKS_OUT=$(abspath $(CHECKS_OUT)) scripts/check_scan_shift \
+	    $(if $(NETLIST),--netlist $(NETLIST),--db $(or $(DB),$(CHECKS_RESULTS)/6_final.odb)) \
+	    $(if $(SCAN_CHAINS),--chains $(SCAN_CHAINS)) $(if $(SCAN_CASE),--case $(SCAN_CASE)) \
+	    --threads $(CHECKS_THREADS)
+
+check-power:
+	scripts/check_power_ratios --db $(or $(DB),$(CHECKS_RESULTS)/6_final.odb) --parasitics $(PARASITICS) \
+	    $(if $(POWER_CASE),--config $(POWER_CASE)) --threads $(CHECKS_THREADS) \
+	    --out $(abspath $(CHECKS_OUT))/power_ratios
