@@ -25,6 +25,10 @@ R10    35592a7      clock tree      -148.7    -0.68    -83.2   --        --     
 R10    35592a7      global route    -186.2    -12.24   -76.7   0         --       11,322       r10_chains_tree_route.rst
 R10    35592a7      detail route    --        --       --      --        26,039   --           r10_chains_tree_route.rst
 R11    b673d46      clock tree      --        --       --      --        --       --           r11_chains_by_clock_net.rst
+R12    447ced2      clock tree      --        --       --      --        --       --           r12_signoff_build.rst
+R12    447ced2      global route    -21.4     -0.28    +12.1   0         --       --           r12_signoff_build.rst
+R12    447ced2      detail route    --        --       --      --        42,876   --           r12_signoff_build.rst
+R13    b0db11c      bench           --        --       --      --        --       --           r08_mutants.rst
 =====  ===========  ==============  ========  =======  ======  ========  =======  ===========  ============================
 
 (m) synthesized area with the 5,969 um2 of macros. R03 was made with
@@ -33,4 +37,9 @@ on working copies of the RTL between the commits named, which hold their
 sources; R07 ran on 5ebfe71 exactly, R09 on b673d46. R10 and R11 continue
 from the placed database of R07 (RTL of 5ebfe71) with the hooks of the
 commits named. The R10 detailed route was stopped at 90% of its first
-iteration, so its DRC count is the router's count so far.
+iteration, so its DRC count is the router's count so far. R12 is the
+sign-off build of the frozen RTL (6d59a00) with the flow inputs of 447ced2;
+its global-route figures are read with global-route parasitics after the
+tree (propagated clocks), and its DRC count is the router's after its first
+iteration. R13 is the mutant run of the bench with the macro models'
+enable checks, recorded with R08.

@@ -10,7 +10,8 @@ found from a rule-table SRAM, and sends the payload out realigned to byte 0
 with the metadata beside its first beat. A 32-bit AHB-Lite port on a 400 MHz
 clock loads the tables and reads the counters; memory BIST and an IEEE 1149.1
 TAP are part of the block. It is one flat level in ASAP7, clocked at
-1.2 GHz, with about 62,000 standard cells and nine fakeram macros.
+1.2 GHz, with about 62,000 standard cells at synthesis and nine fakeram
+macros.
 
 ![hds after detailed placement (run R09)](doc/images/hds_placed.png)
 
@@ -22,46 +23,53 @@ pins sit.
 
 ## Targets and results
 
-The block is not signed off. The table gives each target of the
-specification against the latest measured figure and the run that gave it.
-Figures of placed runs are read at the slow corner with ideal clocks before
-the clock tree, so they are early estimates of the sign-off figures.
+The block is not signed off. The RTL is frozen at commit 6d59a00, and the
+sign-off build of that RTL (run R12, `make signoff` on a clean clone, flow
+inputs of commit 447ced2) has passed synthesis, placement, clock trees and
+global routing. Its detailed routing had not finished when these figures
+were written, so no GDS, extracted timing, IR drop or DRC exists yet. The
+block is one flat level, so flat timing is the sign-off timing. The table
+gives each target of the specification against the latest measured figure
+and the run that gave it. Timing figures of R12 are read in func mode with
+global-route parasitics, outside the flow.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup in func at SS | 1.2 GHz (833 ps), 5% OCV, 25 ps uncertainty | WNS +54.9 ps, TNS 0 after detailed placement | R09 | met at placement; no clock tree or routing yet |
-| Setup after the clock tree, func at SS | 833 ps | WNS -186.2 ps, TNS -12.24 ns at global route (root clock-gate enable) | R10 | open |
-| Hold at FF | 8 ps uncertainty | WNS -57.0 ps, TNS -10.55 ns at global route (scan inputs) | R10 | open |
-| AHB clock, TCK, scan shift | 400 MHz, 50 MHz, 100 MHz | constrained; not timed after placement in shift mode | | open |
-| Line rate | 100% of minimum packets | 100% | bench `workload` | met in RTL simulation |
-| First beat in to first beat out | at most 12 cycles | 10 cycles | every bench run | met in RTL simulation |
-| Cells | about 50,000 | 61,883 at synthesis, 61,909 placed | R09 | 24% over; 16 extractors is the smallest count allowed |
-| SLVT share | at most 28% of cells | 0% (LVT only) | R07, `make check-slvt` | met |
-| Outline | about 1.6:1 at 47% starting utilization | core 231.120 x 144.720 um, 1.597:1, 46.88% | R09 | met |
-| Signal layers | M1 to M7 (M8, M9 for power) | M2 to M7; global route without overflow | R10 | detailed routing not finished |
+| Core clock, setup in func at SS | 1.2 GHz (833 ps), 5% OCV, 25 ps uncertainty | WNS -21.4 ps, TNS -0.28 ns at global route | R12 | open; detailed routing and extraction not finished |
+| Setup in func at FF | 833 ps | WNS +200.5 ps at global route | R12 | met at global route |
+| Hold in func | 8 ps uncertainty | SS +12.1 ps; FF -5.3 ps (TNS -0.007 ns) at global route | R12 | open at FF |
+| Shift, capture, mbist modes | 100 MHz shift, 1.2 GHz capture | constrained (`signoff --early` in CI); not timed on the routed block | | open |
+| Port registers | within 5% of the period (41.7 ps) of the mean clock arrival | -21.2 to +11.1 ps at SS, -13.8 to +10.3 ps at FF | R12 | met at global route |
+| Clock tree | built by script, macros on the register tree | clk insertion 648 ps, spread 157 ps at SS | R12 | built; spread costs the worst path 158 ps |
+| Line rate | 100% of minimum packets | 100% | bench `workload` | met in RTL and gate simulation |
+| First beat in to first beat out | at most 12 cycles | 10 cycles | every bench run | met in RTL and gate simulation |
+| Cells | about 50,000 | 61,872 at synthesis, 76,768 instances at global route | R12 | 24% over at synthesis; 16 extractors is the smallest count allowed |
+| SLVT share | at most 28% of cells | 0% of 71,426 cells at global route (LVT only) | R12, `make check-slvt` | met |
+| Outline | about 1.6:1 at 47% starting utilization | core 231.120 x 144.720 um, 1.597:1, 46.87%; die 235.440 x 149.040 um | R12 | met |
+| Signal layers | M1 to M7 (M8, M9 for power) | M2 to M7; global route without overflow | R12 | detailed routing not finished |
 | Static IR drop | 3% at 1.25x full load (2.4% at full load) | not run | | open |
-| Idle power | at most 15% of full load | not run | | open |
-| Quarter-load power | at most 40% of full load | not run | | open |
+| Idle power | at most 15% of full load, at SS 100 C and TT | 7.4% at SS, 4.4% at TT, with global-route parasitics | R12, `make check-power` | met before routing; open on the routed block |
+| Quarter-load power | at most 40% of full load, at SS 100 C and TT | 27.6% at SS, 25.7% at TT, with global-route parasitics | R12, `make check-power` | met before routing; open on the routed block |
+| Logic checks | equivalence, RTL match, structure, crossings, gate simulation | 6 of 6 checks pass on the R12 global-route netlist | R12 | met before routing |
+| Scan | 16 chains, shift through every chain | 16 chains, 18,486 bits shifted with no error | R12, `make check-scanshift` | met at global route |
 | Four-state reset | no control output unknown after reset | 11 outputs known in 600 samples | `make check-fourstate` | met in RTL simulation |
 | Bump array | one 50 um checkerboard | 15 bumps, 8 VDD and 7 VSS | `make check-bumps` | met |
 | Bench | every run passes | 11 of 11 runs pass | `make bench` | met |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 (default draw) | `make mutants` | met |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (default draw) | `make mutants` | met |
 | Coverage | 90% of lines and of branches | 99.7% of lines, 98.9% of branches | `make coverage` | met |
 
-Placement figures come from commit b673d46, whose RTL and flow settings up to placement are those of this commit; bench figures from the CI run of 0bde8af. The run table and the
-records of each run are in [runs/](runs/runs.rst).
+The run table and the records of each run are in [runs/](runs/runs.rst).
 
 Closed: the specification and interface documents, the review table, the
-reference model, the full RTL, the bench with its mutant and coverage
-scores, constraints for the four modes, and the flow through detailed
-placement on the designed floorplan with 16 stitched scan chains. Reached
-but not closed: clock trees and global route (R10), where the root
-clock-gate enable misses setup by 186 ps because the tree builder puts the
-ungated registers about 430 ps below the root gate, and the scan inputs miss
-hold at both corners. Open: detailed routing (stopped in R10 at 90% of its
-first iteration), GDS, the full sign-off run in every mode and corner, power
-ratios, IR drop, the scan-shift simulation and the power-ratio script. Every
-figure that rests on the fakeram macros' typical-only views is an estimate.
+reference model, the frozen RTL, the bench with its mutant and coverage
+scores, constraints for the four modes, scan stitching and shift, the clock
+trees with the port registers at the mean arrival, and global routing.
+Open: detailed routing, antenna repair and fill, GDS, the full sign-off run
+in every mode and corner, IR drop, and the power ratios on the routed block
+with extracted parasitics. The remaining setup miss at SS comes from the
+clock tree's spread between gate levels, and max slew is missed on the scan
+enable's last stage to 168 SE pins. Every figure that rests on the fakeram
+macros' typical-only views is an estimate.
 
 ## Layout of the repository
 
@@ -105,7 +113,19 @@ The test command is `make ci`, which `.ci/run` calls. It runs, in order:
    which holds the placed design and the flow settings to the floorplan and
    scan targets.
 
-`make flow-detail-place` runs the full placement used for the run table, and
-`make layout-picture` draws the picture above from it. `make signoff`
-rebuilds the block to GDS and runs the sign-off command and the project's
-own checks (`make check-own`, `make check-clocks`); it has not been run yet.
+`make signoff` rebuilds the block from a clean checkout to GDS, runs
+`signoff run signoff/hds.toml` (every check, all four modes at SS, TT and
+FF), and then the project's own checks, and prints their verdicts. The
+project's own checks are:
+
+| Target | Check | Bad input on which it fails |
+|---|---|---|
+| `make check-fourstate` | no control output unknown after reset, in Icarus | `tests/cases/four_state_no_out_valid_reset.patch` |
+| `make check-bumps` | feed points on one 50 um checkerboard | `tests/cases/bumps_*.toml` |
+| `make check-slvt` | share of SLVT cells | `tests/cases/slvt_heavy.v` |
+| `make check-scanshift` | gate-level shift through every chain, in Verilator | `tests/cases/scan_shift_swapped_si.tcl` |
+| `make check-power` | idle and quarter-load power ratios at SS 100 C and TT | `tests/cases/power_idle_busy.toml` |
+| `make check-clocks` | utilization, port-register skew, insertion delay | `tests/cases/clocks_unclocked_port_register.tcl` |
+
+`make flow-detail-place` runs the placement alone, and `make layout-picture`
+draws the picture above from it.
