@@ -85,7 +85,9 @@ Bench runs are named as in the specification, section 10.
        AHB request registers).
      - bench ``resets`` (reset with every gate closed); four-state
        simulation ``make check-fourstate`` (no control output unknown
-       after reset); the gate-level runs are still to come
+       after reset); sign-off ``gatesim`` on the synthesized and the
+       global-route netlists of run R12, every bench run from three random
+       starts and from all ones
    * - 7
      - A reset of one domain alone broke the AHB crossing. A synchronizer on
        the release of ``hresetn`` lost the first transfer after release. A
@@ -133,14 +135,17 @@ Bench runs are named as in the specification, section 10.
        off the trunk. The root gate opens from ``dp_open``, one register
        beside it that is loaded a cycle ahead (section 7.1 of the
        specification).
-     - still to come: clock-gating checks in placed and routed timing
+     - gating checks in run R12 at global route, func mode: the root gate
+       +99.1 ps setup at SS and +305.1 ps hold at FF, the worst clk gate
+       +2.9 ps (a realigner entry); the routed check is still to come
    * - 12
      - The power ratios were to be measured at TT only, while the targets
        hold at SS 100 C, where SLVT leakage is about six times that at TT.
      - minor
      - Both ratios are reported at SS 100 C, which binds, and at TT.
-     - still to come: both power ratios at both corners on the routed
-       netlist
+     - ``make check-power`` on the R12 global-route netlist with estimated
+       parasitics: idle 7.4% and quarter 27.6% at SS 100 C, 4.4% and 25.7%
+       at TT; the figures with extracted parasitics are still to come
    * - 13
      - The core size did not follow from its own inputs (29,100 um2 against
        29,721 um2).
