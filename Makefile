@@ -62,9 +62,11 @@ clean: flow-clean
 # Layout picture of the README
 # ======================================================================
 
-PICTURE_DB ?= $(FLOW_RESULTS)/3_place.odb
+PICTURE_DB      ?= $(FLOW_RESULTS)/6_final.odb
+PICTURE_ROUTING ?= 1
+PICTURE_PNG     ?= doc/images/hds_routed.png
 
 layout-picture:
-	HDS_DB=$(PICTURE_DB) HDS_PNG=build/layout.png QT_QPA_PLATFORM=offscreen \
+	HDS_DB=$(PICTURE_DB) HDS_PNG=build/layout.png HDS_ROUTING=$(PICTURE_ROUTING) QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init scripts/layout_picture.tcl
-	/usr/bin/python3 scripts/shrink_picture.py build/layout.png doc/images/hds_placed.png
+	/usr/bin/python3 scripts/shrink_picture.py build/layout.png $(PICTURE_PNG)
