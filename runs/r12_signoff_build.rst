@@ -47,7 +47,19 @@ Global route
 ------------
 
 Global routing ended without overflow, and antenna repair found no
-violation. Read with the func constraints and global-route parasitics,
+violation::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              730199        310260           42.49%             0 /  0 /  0
+    M3             1003110        377689           37.65%             0 /  0 /  0
+    M4              772262        309071           40.02%             0 /  0 /  0
+    M5              805283        131538           16.33%             0 /  0 /  0
+    M6              573411        225794           39.38%             0 /  0 /  0
+    M7              588706         10301            1.75%             0 /  0 /  0
+    Total          4472971       1364653           30.51%             0 /  0 /  0
+    [INFO ANT-0002] Found 0 net violations.
+
+Read with the func constraints and global-route parasitics,
 outside the flow, the block stood as follows.
 
 ======================  ==========  ==========
@@ -78,6 +90,24 @@ extractor's three::
 Max slew at SS is missed on 168 SE pins of the realigner's entries (370 ps
 against 320). The repair of the scan enable's timing at global route
 rebuilt that net after its slew repair.
+
+The other three modes were read the same way, each in a session of its
+own with its mode's constraints. Capture times the functional paths at
+the full clk rate as func does; mbist holds the BIST mode register and
+differs only in hold at FF.
+
+=========  ==========  ==========  ==========  ==========
+Mode       Setup SS    Hold SS     Setup FF    Hold FF
+=========  ==========  ==========  ==========  ==========
+func       -21.4       +12.1       +200.5      -5.3
+capture    -21.4       +12.1       +200.5      -5.3
+mbist      -21.4       +12.1       +200.5      +2.3
+shift      +4,815.6    +31.7       +4,895.5    +10.0
+=========  ==========  ==========  ==========  ==========
+
+Slacks are in ps. The second worst setup endpoint at SS in func and mbist
+is a map macro's write-data pin (-16.5 ps), which the fakeram's typical
+view times at every corner.
 
 Checks on the global-route database
 -----------------------------------
@@ -129,3 +159,28 @@ of them end-of-line keep-outs and shorts on M2::
     Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
     Short                0      1   4146    157   1166     33    853     54    170     34    275      6      9
     eolKeepOut           0      0  12087      0   1966      0   1586      0    189      0      9      0      0
+
+The second iteration brought the count to 8,758 after 72 minutes::
+
+    [INFO DRT-0199]   Number of violations = 8758.
+    eolKeepOut           0   2901      0    506      0    538      0     51      0      0      0      0
+    [INFO DRT-0267] cpu time = 08:57:50, elapsed time = 01:11:43, memory = 28204.07 (MB), peak = 30837.85 (MB)
+
+Next changes
+------------
+
+The figures above point at three changes for the next build, none of
+which has been tried yet:
+
+* M2 carries most of the router's violations, at 42% usage in global
+  route under the platform's flat adjustment of 0.25. A larger adjustment
+  on M2 and M3 would move wires up before detailed routing.
+* The flow constraints time the scan enable at the full clk rate into every
+  SE pin. That path is held constant in every sign-off mode but shift,
+  where it has 10 ns, so a shift-rate budget in the flow would stop the
+  repair from rebuilding that net and leave its slew repaired.
+* The tree's spread between gate levels (p5 637 ps, median 657 ps, p95
+  726 ps at SS before repair) costs the worst path 158 ps. The tree
+  builder's ``-balance_levels`` gave exactly the same arrivals on the R12
+  placement, so the late gate groups need moving up the tree as the port
+  registers' gates are, where their own gating checks leave room.
