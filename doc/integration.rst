@@ -11,9 +11,9 @@ Integration Notes
 
 The hds block is delivered as one flat hard block in ASAP7, to be placed
 eight times on the line card die, once for each 400GbE egress pipeline. It
-contains nine fakeram macros and, at its first synthesis, 63,307 standard
-cells. The core derived from that synthesis is about 224 x 140 um, and the
-LEF gives the final outline. Every signal pin but ``clk`` and ``rst_n`` is on
+contains nine fakeram macros and, with its frozen RTL, 61,872 standard cells
+at synthesis. Its die is 235.440 x 149.040 um (core 231.120 x 144.720 um),
+and the LEF gives the final outline. Every signal pin but ``clk`` and ``rst_n`` is on
 the south edge, where the egress spine runs. Ports, registers and behaviour
 are specified in the hds Interface document, and sizes, clocking and
 floorplan in the hds Specification.
