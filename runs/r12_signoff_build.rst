@@ -183,4 +183,10 @@ which has been tried yet:
   726 ps at SS before repair) costs the worst path 158 ps. The tree
   builder's ``-balance_levels`` gave exactly the same arrivals on the R12
   placement, so the late gate groups need moving up the tree as the port
-  registers' gates are, where their own gating checks leave room.
+  registers' gates are, where their own gating checks leave room. On the
+  R12 global-route database the latest groups are the window and field
+  gates of extractors 4 and 7 to 15 (+73 to +115 ps from the mean of
+  691.7 ps at SS) and the event counters' gates (+47 to +119 ps), and each
+  of those gates has 170 to 350 ps of gating slack. The earliest are the
+  realigner's entry gates (-23 to -30 ps), whose gating slack is only
+  3.6 to 15 ps, so they must stay where they are.
