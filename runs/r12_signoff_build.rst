@@ -166,10 +166,25 @@ The second iteration brought the count to 8,758 after 72 minutes::
     eolKeepOut           0   2901      0    506      0    538      0     51      0      0      0      0
     [INFO DRT-0267] cpu time = 08:57:50, elapsed time = 01:11:43, memory = 28204.07 (MB), peak = 30837.85 (MB)
 
+The third iteration ended at 7,855 after 52 minutes, and the count fell
+little. About 300 spacing violations on M1, where the router only reaches
+the cells' pins, have stayed through all three iterations (580, 328, 297),
+which suggests cell pairs that no route can clear::
+
+    [INFO DRT-0199]   Number of violations = 7855.
+    Metal Spacing      297    160      0    915      0    125      0     12      0      2      0      1
+    eolKeepOut           0   2571      0    464      0    574      0     63      0      9      0      3
+    [INFO DRT-0267] cpu time = 06:27:46, elapsed time = 00:51:44, memory = 27182.44 (MB), peak = 30837.85 (MB)
+
+The run was stopped in its fourth iteration, at three hours of detailed
+routing, to keep within the session. No routed database, fill, GDS,
+extracted timing, IR drop, DRC, LVS or whole sign-off run exists, and
+where the M1 violations lie was not read.
+
 Next changes
 ------------
 
-The figures above point at three changes for the next build, none of
+The figures above point at four changes for the next build, none of
 which has been tried yet:
 
 * M2 carries most of the router's violations, at 42% usage in global
@@ -190,3 +205,6 @@ which has been tried yet:
   of those gates has 170 to 350 ps of gating slack. The earliest are the
   realigner's entry gates (-23 to -30 ps), whose gating slack is only
   3.6 to 15 ps, so they must stay where they are.
+* The M1 violations that survive every iteration need their places read
+  from the router's report before the next detailed route, since no
+  iteration count clears a spacing fault between two cells' pins.

@@ -27,7 +27,7 @@ R10    35592a7      detail route    --        --       --      --        26,039 
 R11    b673d46      clock tree      --        --       --      --        --       --           r11_chains_by_clock_net.rst
 R12    447ced2      clock tree      --        --       --      --        --       --           r12_signoff_build.rst
 R12    447ced2      global route    -21.4     -0.28    +12.1   0         --       --           r12_signoff_build.rst
-R12    447ced2      detail route    --        --       --      --        42,876   --           r12_signoff_build.rst
+R12    447ced2      detail route    --        --       --      --        7,855    --           r12_signoff_build.rst
 R13    b0db11c      bench           --        --       --      --        --       --           r08_mutants.rst
 =====  ===========  ==============  ========  =======  ======  ========  =======  ===========  ============================
 
@@ -40,6 +40,6 @@ commits named. The R10 detailed route was stopped at 90% of its first
 iteration, so its DRC count is the router's count so far. R12 is the
 sign-off build of the frozen RTL (6d59a00) with the flow inputs of 447ced2;
 its global-route figures are read with global-route parasitics after the
-tree (propagated clocks), and its DRC count is the router's after its first
-iteration. R13 is the mutant run of the bench with the macro models'
+tree (propagated clocks), and its DRC count is the router's after its third
+iteration (42,876 after the first); the run was stopped in the fourth. R13 is the mutant run of the bench with the macro models'
 enable checks, recorded with R08.

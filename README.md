@@ -13,21 +13,23 @@ TAP are part of the block. It is one flat level in ASAP7, clocked at
 1.2 GHz, with about 62,000 standard cells at synthesis and nine fakeram
 macros.
 
-![hds after detailed placement (run R09)](doc/images/hds_placed.png)
+![hds after the clock tree and global routing (run R12)](doc/images/hds_placed.png)
 
-The picture shows run R09 after detailed placement: the eight map macros as
-four facing pairs along the north edge with the rule table at the east end,
-the four extractor groups under them, the AHB, register, TAP and BIST logic
-in the west corner, and the datapath toward the south edge, where all data
-pins sit.
+The picture shows the cells of run R12 after the clock tree and global
+routing, drawn by `make layout-picture PICTURE_ROUTING=0` from its global-route
+database: the eight map macros as four facing pairs along the north edge
+with the rule table at the east end, the four extractor groups under them,
+the AHB, register, TAP and BIST logic in the west corner, and the datapath
+toward the south edge, where all data pins sit.
 
 ## Targets and results
 
 The block is not signed off. The RTL is frozen at commit 6d59a00, and the
 sign-off build of that RTL (run R12, `make signoff` on a clean clone, flow
 inputs of commit 447ced2) has passed synthesis, placement, clock trees and
-global routing. Its detailed routing had not finished when these figures
-were written, so no GDS, extracted timing, IR drop or DRC exists yet. The
+global routing. Its detailed routing was stopped in its fourth iteration,
+after three hours, with 7,855 violations left, so no GDS, extracted timing,
+IR drop, DRC or whole sign-off run exists yet. The
 block is one flat level, so flat timing is the sign-off timing. The table
 gives each target of the specification against the latest measured figure
 and the run that gave it. Timing figures of R12 are read in func mode with
@@ -46,7 +48,7 @@ global-route parasitics, outside the flow.
 | Cells | about 50,000 | 61,872 at synthesis, 76,768 instances at global route | R12 | 24% over at synthesis; 16 extractors is the smallest count allowed |
 | SLVT share | at most 28% of cells | 0% of 71,426 cells at global route (LVT only) | R12, `make check-slvt` | met |
 | Outline | about 1.6:1 at 47% starting utilization | core 231.120 x 144.720 um, 1.597:1, 46.87%; die 235.440 x 149.040 um | R12 | met |
-| Signal layers | M1 to M7 (M8, M9 for power) | M2 to M7; global route without overflow | R12 | detailed routing not finished |
+| Signal layers | M1 to M7 (M8, M9 for power) | M2 to M7; global route without overflow; 7,855 router violations after three iterations | R12 | open |
 | Static IR drop | 3% at 1.25x full load (2.4% at full load) | not run | | open |
 | Idle power | at most 15% of full load, at SS 100 C and TT | 7.4% at SS, 4.4% at TT, with global-route parasitics | R12, `make check-power` | met before routing; open on the routed block |
 | Quarter-load power | at most 40% of full load, at SS 100 C and TT | 27.6% at SS, 25.7% at TT, with global-route parasitics | R12, `make check-power` | met before routing; open on the routed block |
@@ -66,7 +68,9 @@ scores, constraints for the four modes, scan stitching and shift, the clock
 trees with the port registers at the mean arrival, and global routing.
 Open: detailed routing, antenna repair and fill, GDS, the full sign-off run
 in every mode and corner, IR drop, and the power ratios on the routed block
-with extracted parasitics. The remaining setup miss at SS comes from the
+with extracted parasitics. Every open item has a row in
+[signoff/pending](signoff/pending), and the R12 record lists the changes
+that the next build needs. The remaining setup miss at SS comes from the
 clock tree's spread between gate levels, and max slew is missed on the scan
 enable's last stage to 168 SE pins. Every figure that rests on the fakeram
 macros' typical-only views is an estimate.
