@@ -118,6 +118,12 @@ export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 
+export PRE_GLOBAL_ROUTE_TCL  = $(HDS_FLOW)/global_route.tcl
+
+# The router's violation report after every iteration, to find where
+# violations stay
+export DETAILED_ROUTE_ARGS   = -droute_end_iter 64 -verbose 1 -drc_report_iter_step 1
+
 # ======================================================================
 # Final report
 # ======================================================================
