@@ -125,7 +125,13 @@ export PRE_GLOBAL_ROUTE_TCL  = $(HDS_FLOW)/global_route.tcl
 export DETAILED_ROUTE_ARGS   = -droute_end_iter 64 -verbose 1 -drc_report_iter_step 1
 
 # ======================================================================
-# Final report
+# Timing repair on the routed block, and final report
 # ======================================================================
+
+export POST_DENSITY_FILL_TCL = $(HDS_FLOW)/eco.tcl
+
+# The fill step drops the platform's filler list, which the repair needs
+# to fill the routed rows again
+export HDS_FILL_CELLS = $(FILL_CELLS)
 
 export PRE_FINAL_REPORT_TCL = $(HDS_FLOW)/pre_final_report.tcl

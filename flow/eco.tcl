@@ -1,0 +1,188 @@
+# ----------------------------------------------------------------------
+# eco.tcl: timing repair on the routed block
+# ----------------------------------------------------------------------
+
+# The platform uses no metal fill, so the fill step only copies the
+# routed database. This hook then repairs what the routed block misses
+# with extracted parasitics, routes the touched nets again and writes
+# the fill step's database over that copy.
+
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+set_dont_use $::env(DONT_USE_CELLS)
+
+# ======================================================================
+# Timing summary
+# ======================================================================
+
+define_process_corner -ext_model_index 0 X
+
+proc eco_extract {name} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef [file join $::env(RESULTS_DIR) $name.spef]
+    write_spef $spef
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+}
+
+proc eco_summary {label} {
+    set setup [sta::worst_slack_scene [sta::find_scene slow] max]
+    set hold  [sta::worst_slack_scene [sta::find_scene fast] min]
+    set setup_tns [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]
+    set hold_tns  [sta::total_negative_slack_scene_cmd [sta::find_scene fast] min]
+    utl::info FLW 171 [format "eco %s: setup SS %.1f ps (TNS %.3f ns), hold FF %.1f ps (TNS %.3f ns)" \
+        $label [expr {$setup * 1e12}] [expr {$setup_tns * 1e9}] [expr {$hold * 1e12}] \
+        [expr {$hold_tns * 1e9}]]
+    return [expr {$setup < 0 || $hold < 0}]
+}
+
+proc eco_electrical {label} {
+    set slew [sta::max_slew_violation_count]
+    set cap  [sta::max_capacitance_violation_count]
+    utl::info FLW 174 "eco $label: $slew slew and $cap capacitance violations, test controls free"
+    return [expr {$slew > 0 || $cap > 0}]
+}
+
+# The flow constraints leave scan_en and test_mode free, so that slew
+# repair sees the scan enable tree. Setup and hold are judged in the
+# functional mode, where the scan enable is not timed at the clk rate.
+proc functional_mode {} {
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+}
+
+proc test_controls_free {} {
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports test_mode]
+}
+
+eco_extract 6_1_eco_before
+set electrical [eco_electrical before]
+functional_mode
+set timing [eco_summary before]
+if {!$electrical && !$timing} {
+    utl::info FLW 172 "eco: nothing to repair"
+    return
+}
+
+# ======================================================================
+# Repair
+# ======================================================================
+
+# Each instance's master, place and orientation, to find afterwards the
+# nets whose pins were changed or moved
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] \
+        [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set net_pins [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set net_pins [$net getName] [lsort $pins]
+}
+
+# Only sizing and pin swaps for setup. A rebuffering move on a routed net
+# stops with RSZ-0074, since the net has no global route to rebuild.
+remove_fillers
+global_route -start_incremental
+test_controls_free
+repair_design -verbose
+functional_mode
+repair_timing -setup -setup_margin 0 -sequence "sizeup,swap" -verbose
+repair_timing -hold -hold_margin 8 -verbose
+detailed_placement
+
+# ======================================================================
+# Wires to route again
+# ======================================================================
+
+# The router computes pin access again around every changed cell, and
+# the old wires of untouched neighbours then miss their pins. So every
+# net of a cell within 1.5 um of a changed one is routed again.
+set dbu   [$block getDbUnitsPerMicron]
+set reach [expr {round(1.5 * $dbu)}]
+set bin   [expr {5 * $dbu}]
+set near  [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq
+        [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+        continue
+    }
+    incr changed
+    set box [$inst getBBox]
+    set x0  [expr {[$box xMin] - $reach}]
+    set y0  [expr {[$box yMin] - $reach}]
+    set x1  [expr {[$box xMax] + $reach}]
+    set y1  [expr {[$box yMax] + $reach}]
+    for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin} {incr x} {
+        for {set y [expr {$y0 / $bin}]} {$y <= $y1 / $bin} {incr y} {
+            dict lappend near "$x $y" [list $x0 $y0 $x1 $y1]
+        }
+    }
+}
+
+proc near_change {box} {
+    upvar near near bin bin
+    set key "[expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]"
+    if {![dict exists $near $key]} {
+        return 0
+    }
+    foreach area [dict get $near $key] {
+        lassign $area x0 y0 x1 y1
+        if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set touched 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE" || ![near_change [$inst getBBox]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr touched
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    set name [$net getName]
+    if {![dict exists $net_pins $name] || [dict get $net_pins $name] ne [lsort $pins]} {
+        odb::dbWire_destroy [$net getWire]
+        incr touched
+    }
+}
+utl::info FLW 173 "eco: $changed cells changed, wires of $touched nets removed for routing"
+
+global_route -end_incremental
+detailed_route -output_drc [file join $::env(REPORTS_DIR) 6_eco_drc.rpt] \
+    -droute_end_iter 64 -verbose 1
+filler_placement $::env(HDS_FILL_CELLS)
+global_connect
+
+eco_extract 6_1_eco_after
+eco_summary after
+test_controls_free
+eco_electrical after
+
+orfs_write_db [file join $::env(RESULTS_DIR) 6_1_fill.odb]
