@@ -25,15 +25,20 @@ proc eco_extract {name} {
     read_spef -corner fast $spef
 }
 
-proc eco_summary {label} {
-    set setup [sta::worst_slack_scene [sta::find_scene slow] max]
-    set hold  [sta::worst_slack_scene [sta::find_scene fast] min]
-    set setup_tns [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]
-    set hold_tns  [sta::total_negative_slack_scene_cmd [sta::find_scene fast] min]
-    utl::info FLW 171 [format "eco %s: setup SS %.1f ps (TNS %.3f ns), hold FF %.1f ps (TNS %.3f ns)" \
-        $label [expr {$setup * 1e12}] [expr {$setup_tns * 1e9}] [expr {$hold * 1e12}] \
-        [expr {$hold_tns * 1e9}]]
-    return [expr {$setup < 0 || $hold < 0}]
+proc eco_setup {label} {
+    set scene [sta::find_scene slow]
+    set slack [sta::worst_slack_scene $scene max]
+    utl::info FLW 171 [format "eco %s: setup at SS %.1f ps (TNS %.3f ns), functional mode" \
+        $label [expr {$slack * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}]]
+    return [expr {$slack < 0}]
+}
+
+proc eco_hold {label} {
+    set scene [sta::find_scene fast]
+    set slack [sta::worst_slack_scene $scene min]
+    utl::info FLW 175 [format "eco %s: hold at FF %.1f ps (TNS %.3f ns), test controls free" \
+        $label [expr {$slack * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]]
+    return [expr {$slack < 0}]
 }
 
 proc eco_electrical {label} {
@@ -44,8 +49,9 @@ proc eco_electrical {label} {
 }
 
 # The flow constraints leave scan_en and test_mode free, so that slew
-# repair sees the scan enable tree. Setup and hold are judged in the
-# functional mode, where the scan enable is not timed at the clk rate.
+# and hold repair see the scan enable tree and the scan chains of the
+# shift mode. Setup is judged in the functional mode, where the scan
+# enable is not timed at the clk rate.
 proc functional_mode {} {
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
@@ -58,9 +64,10 @@ proc test_controls_free {} {
 
 eco_extract 6_1_eco_before
 set electrical [eco_electrical before]
+set hold       [eco_hold before]
 functional_mode
-set timing [eco_summary before]
-if {!$electrical && !$timing} {
+set setup      [eco_setup before]
+if {!$electrical && !$hold && !$setup} {
     utl::info FLW 172 "eco: nothing to repair"
     return
 }
@@ -96,6 +103,7 @@ test_controls_free
 repair_design -verbose
 functional_mode
 repair_timing -setup -setup_margin 0 -sequence "sizeup,swap" -verbose
+test_controls_free
 repair_timing -hold -hold_margin 8 -verbose
 detailed_placement
 
@@ -181,8 +189,9 @@ filler_placement $::env(HDS_FILL_CELLS)
 global_connect
 
 eco_extract 6_1_eco_after
-eco_summary after
-test_controls_free
 eco_electrical after
+eco_hold after
+functional_mode
+eco_setup after
 
 orfs_write_db [file join $::env(RESULTS_DIR) 6_1_fill.odb]
