@@ -15,12 +15,19 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Timing summary
 # ======================================================================
 
-define_process_corner -ext_model_index 0 X
-
-proc eco_extract {name} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set spef [file join $::env(RESULTS_DIR) $name.spef]
-    write_spef $spef
+# Extraction drops the router's patches from the database, so the
+# routed block is extracted in a session of its own, and this one only
+# once its result is written
+proc eco_extract {database name} {
+    set spef   [file join $::env(RESULTS_DIR) $name.spef]
+    set script [file join $::env(RESULTS_DIR) $name.tcl]
+    set file   [open $script w]
+    puts $file "read_db $database"
+    puts $file "define_process_corner -ext_model_index 0 X"
+    puts $file "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+    puts $file "write_spef $spef"
+    close $file
+    exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $script >@ stdout 2>@ stderr
     read_spef -corner slow $spef
     read_spef -corner fast $spef
 }
@@ -62,7 +69,7 @@ proc test_controls_free {} {
     unset_case_analysis [get_ports test_mode]
 }
 
-eco_extract 6_1_eco_before
+eco_extract [file join $::env(RESULTS_DIR) 5_route.odb] 6_1_eco_before
 set electrical [eco_electrical before]
 set hold       [eco_hold before]
 functional_mode
@@ -95,6 +102,52 @@ foreach net [$block getNets] {
     dict set net_pins [$net getName] [lsort $pins]
 }
 
+# Hold repair before routing leaves chains of buffers on paths that no
+# longer need all of them, and each costs about 65 ps at SS. A hold
+# buffer on a failing setup path goes when the hold slack through its
+# output, with the test controls free, keeps the margin once its own
+# delay at FF is taken off.
+proc trim_hold_buffers {margin} {
+    set candidates {}
+    foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 2000 -slack_max 0] {
+        foreach pin [[$path_end path] pins] {
+            set inst [$pin instance]
+            if {$inst eq "NULL" || ![string match hold* [get_name $inst]] ||
+                [get_property $pin direction] ne "output"} {
+                continue
+            }
+            dict set candidates [get_full_name $inst] 1
+        }
+    }
+    test_controls_free
+    set removed 0
+    foreach name [dict keys $candidates] {
+        set cells [get_cells -quiet $name]
+        if {[llength $cells] != 1} {
+            continue
+        }
+        set input  [get_pins $name/A]
+        set output [get_pins $name/Y]
+        set delay ""
+        foreach edge {rise fall} {
+            set late  [get_property $output arrival_min_$edge]
+            set early [get_property $input arrival_min_$edge]
+            if {[string is double -strict $late] && [string is double -strict $early] &&
+                abs($late) < 1e6 && abs($early) < 1e6} {
+                set delay [expr {$delay eq "" ? $late - $early : max($delay, $late - $early)}]
+            }
+        }
+        set slack [get_property $output slack_min]
+        if {$delay eq "" || ![string is double -strict $slack] || $slack - $delay < $margin} {
+            continue
+        }
+        remove_buffers $cells
+        incr removed
+    }
+    utl::info FLW 176 "eco: $removed of [dict size $candidates] hold buffers on failing setup paths removed"
+    functional_mode
+}
+
 # Only sizing and pin swaps for setup. A rebuffering move on a routed net
 # stops with RSZ-0074, since the net has no global route to rebuild.
 remove_fillers
@@ -102,6 +155,7 @@ global_route -start_incremental
 test_controls_free
 repair_design -verbose
 functional_mode
+trim_hold_buffers 10
 repair_timing -setup -setup_margin 0 -sequence "sizeup,swap" -verbose
 test_controls_free
 repair_timing -hold -hold_margin 8 -verbose
@@ -188,10 +242,11 @@ detailed_route -output_drc [file join $::env(REPORTS_DIR) 6_eco_drc.rpt] \
 filler_placement $::env(HDS_FILL_CELLS)
 global_connect
 
-eco_extract 6_1_eco_after
+set database [file join $::env(RESULTS_DIR) 6_1_fill.odb]
+orfs_write_db $database
+
+eco_extract $database 6_1_eco_after
 eco_electrical after
 eco_hold after
 functional_mode
 eco_setup after
-
-orfs_write_db [file join $::env(RESULTS_DIR) 6_1_fill.odb]
