@@ -120,9 +120,15 @@ export MAX_ROUTING_LAYER     = M7
 
 export PRE_GLOBAL_ROUTE_TCL  = $(HDS_FLOW)/global_route.tcl
 
-# The router's violation report after every iteration, to find where
-# violations stay
-export DETAILED_ROUTE_ARGS   = -droute_end_iter 64 -verbose 1 -drc_report_iter_step 1
+# The router stops after its second iteration. Its first two took 36
+# and about 55 minutes on 10 threads, and each later one cleared only a
+# tenth of what was left (R12), so a whole build to GDS fits in one
+# working session. What the router leaves stands in its report and in
+# the sign-off routing and DRC checks.
+export DETAILED_ROUTE_ARGS   = -droute_end_iter 2 -verbose 1 -drc_report_iter_step 1
+
+# The router's iterations in the repair of the routed block
+export HDS_ECO_ROUTE_ITERATIONS = 1
 
 # ======================================================================
 # Timing repair on the routed block, and final report

@@ -238,7 +238,7 @@ utl::info FLW 173 "eco: $changed cells changed, wires of $touched nets removed f
 
 global_route -end_incremental
 detailed_route -output_drc [file join $::env(REPORTS_DIR) 6_eco_drc.rpt] \
-    -droute_end_iter 64 -verbose 1
+    -droute_end_iter $::env(HDS_ECO_ROUTE_ITERATIONS) -verbose 1
 filler_placement $::env(HDS_FILL_CELLS)
 global_connect
 
