@@ -5,6 +5,10 @@
 include = "signoff/hds.limits.toml"
 design  = "design.json"
 
+# The flat block has about 80,000 instances after routing, so each tool
+# gets three times its default time
+patience = 3
+
 [files]
 synth = "build/flow/results/asap7/hds/base/1_2_yosys.v"
 odb   = "build/flow/results/asap7/hds/base/6_final.odb"
