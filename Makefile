@@ -5,6 +5,9 @@
 SIGNOFF        ?= signoff
 SIGNOFF_CONFIG  = signoff/hds.toml
 SIGNOFF_OUT     = build/signoff
+
+# --record renews runs/signoff.csv from a whole sign-off run
+SIGNOFF_RUN_ARGS ?=
 export FLOW_HOME ?= /opt/orfs/flow
 
 include flow/flow.mk
@@ -42,7 +45,7 @@ early: flow-detail-place
 # the target fails if either does.
 signoff: flow-final
 	status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/hds || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_RUN_ARGS) --out $(SIGNOFF_OUT)/hds || status=1; \
 	$(MAKE) --no-print-directory check-own DB=$(FLOW_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-clocks DB=$(FLOW_RESULTS)/6_final.odb || status=1; \
 	exit $$status
