@@ -127,8 +127,10 @@ export PRE_GLOBAL_ROUTE_TCL  = $(HDS_FLOW)/global_route.tcl
 # the sign-off routing and DRC checks.
 export DETAILED_ROUTE_ARGS   = -droute_end_iter 2 -verbose 1 -drc_report_iter_step 1
 
-# The router's iterations in the repair of the routed block
-export HDS_ECO_ROUTE_ITERATIONS = 1
+# The repair of the routed block runs on a clean route, or on any route
+# with HDS_ECO = force, and its router makes one iteration
+export HDS_ECO                  ?= auto
+export HDS_ECO_ROUTE_ITERATIONS  = 1
 
 # ======================================================================
 # Timing repair on the routed block, and final report

@@ -11,6 +11,21 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 set_dont_use $::env(DONT_USE_CELLS)
 
+# The repair's router pass covers the whole block, so on a block that the
+# router left with violations it is a third full iteration of about an
+# hour. It then runs only when HDS_ECO is force.
+set report [file join $::env(REPORTS_DIR) 5_route_drc.rpt]
+if {![file exists $report]} {
+    utl::error FLW 177 "eco: no router report $report"
+}
+set file [open $report]
+set router_violations [regexp -all -line {^violation type} [read $file]]
+close $file
+if {$router_violations > 0 && $::env(HDS_ECO) ne "force"} {
+    utl::info FLW 178 "eco: skipped, the router left $router_violations violations"
+    return
+}
+
 # ======================================================================
 # Timing summary
 # ======================================================================
