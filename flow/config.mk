@@ -120,11 +120,12 @@ export MAX_ROUTING_LAYER     = M7
 
 export PRE_GLOBAL_ROUTE_TCL  = $(HDS_FLOW)/global_route.tcl
 
-# The router stops after its second iteration. Its first two took 36
-# and about 55 minutes on 10 threads, and each later one cleared only a
-# tenth of what was left (R12), so a whole build to GDS fits in one
-# working session. What the router leaves stands in its report and in
-# the sign-off routing and DRC checks.
+# The router stops after its iteration 2, the third, since they count
+# from 0. On 14 threads the first two took 31 and 51 minutes (R14), and
+# in R12 each one after the second cleared only a tenth of what was
+# left, so a whole build to GDS fits in one working session. What the
+# router leaves stands in its report and in the sign-off routing and DRC
+# checks.
 export DETAILED_ROUTE_ARGS   = -droute_end_iter 2 -verbose 1 -drc_report_iter_step 1
 
 # The repair of the routed block runs on a clean route, or on any route
