@@ -18,6 +18,11 @@ set view [string map [list @ROUTING@ $routing] {
     if {!@ROUTING@} {
         gui::set_display_controls "Shape Types/Routing/*" visible false
     }
+
+    # Fill, taps and the supply mesh would cover the routed cells
+    gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
     gui::set_display_controls "Misc/Scale bar" visible true
     save_image -resolution 0.25 $::env(HDS_PNG)
 }]
