@@ -110,7 +110,8 @@ Bench runs are named as in the specification, section 10.
      - One 50 um array with VDD and VSS alternating as a checkerboard, given
        to sign-off as feed points over each bump's footprint.
      - ``make check-bumps`` (feed points on one 50 um checkerboard);
-       still to come: sign-off ``ir`` with those feed points
+       sign-off ``ir`` with those feed points on the routed block of run
+       R14: 4.27% on VSS and 2.96% on VDD against 2.4%, still open
    * - 9
      - The strip term's field index depended on the extractor count. Index
        18 is a pass 1 field at 16 extractors and a pass 0 field at 20.

@@ -29,6 +29,10 @@ R12    447ced2      clock tree      --        --       --      --        --     
 R12    447ced2      global route    -21.4     -0.28    +12.1   0         --       --           r12_signoff_build.rst
 R12    447ced2      detail route    --        --       --      --        7,855    --           r12_signoff_build.rst
 R13    b0db11c      bench           --        --       --      --        --       --           r08_mutants.rst
+R14    091c4ba      global route    -198.8    -1.96    +17.0   0         --       --           r14_routing_layers.rst
+R14    091c4ba      detail route    --        --       --      --        33,941   --           r14_routing_layers.rst
+R14    81f6d77      detail route    --        --       --      --        4,223    --           r14_routing_layers.rst
+R14    96c1a80      sign-off        -221.0    -4.58    +17.0   --        3,564    10,919       r14_routing_layers.rst
 =====  ===========  ==============  ========  =======  ======  ========  =======  ===========  ============================
 
 (m) synthesized area with the 5,969 um2 of macros. R03 was made with
@@ -42,4 +46,10 @@ sign-off build of the frozen RTL (6d59a00) with the flow inputs of 447ced2;
 its global-route figures are read with global-route parasitics after the
 tree (propagated clocks), and its DRC count is the router's after its third
 iteration (42,876 after the first); the run was stopped in the fourth. R13 is the mutant run of the bench with the macro models'
-enable checks, recorded with R08.
+enable checks, recorded with R08. R14 continues R12 from its clock-tree
+database. Its global-route figures are read with global-route
+parasitics; its first detailed route was stopped in the second
+iteration (count after the first), and the second was capped at three
+iterations. The sign-off row gives sign-off's own figures with extracted
+parasitics: the setup and hold slack of func at SS, the router
+violations that its checker found, and the placed cell area.

@@ -13,67 +13,72 @@ TAP are part of the block. It is one flat level in ASAP7, clocked at
 1.2 GHz, with about 62,000 standard cells at synthesis and nine fakeram
 macros.
 
-![hds after the clock tree and global routing (run R12)](doc/images/hds_placed.png)
+![hds routed, run R14](doc/images/hds_routed.png)
 
-The picture shows the cells of run R12 after the clock tree and global
-routing, drawn by `make layout-picture PICTURE_ROUTING=0` from its global-route
-database: the eight map macros as four facing pairs along the north edge
-with the rule table at the east end, the four extractor groups under them,
-the AHB, register, TAP and BIST logic in the west corner, and the datapath
+The picture shows the routed block of run R14, drawn by `make
+layout-picture` from its final database without fill, taps and the supply
+mesh: the eight map macros as four facing pairs along the north edge with
+the rule table at the east end, the four extractor groups under them, the
+AHB, register, TAP and BIST logic in the west corner, and the datapath
 toward the south edge, where all data pins sit.
 
 ## Targets and results
 
-The block is not signed off. The RTL is frozen at commit 6d59a00, and the
-sign-off build of that RTL (run R12, `make signoff` on a clean clone, flow
-inputs of commit 447ced2) has passed synthesis, placement, clock trees and
-global routing. Its detailed routing was stopped in its fourth iteration,
-after three hours, with 7,855 violations left, so no GDS, extracted timing,
-IR drop, DRC or whole sign-off run exists yet. The
-block is one flat level, so flat timing is the sign-off timing. The table
-gives each target of the specification against the latest measured figure
-and the run that gave it. Timing figures of R12 are read in func mode with
-global-route parasitics, outside the flow.
+The block is not signed off. The RTL is frozen at commit 6d59a00. Its
+sign-off build (run R14: the R12 build up to the clock trees, then global
+and detailed routing, the final database and GDS with the flow of commit
+96c1a80) reached GDS, and `signoff run signoff/hds.toml` judged it in
+every mode at SS, TT and FF. The block is one flat level, so flat timing
+is the sign-off timing. The router was capped at three iterations and
+left 4,223 violations, so routing, DRC and LVS are open, and setup, IR
+drop, slew and clock skew miss their targets. The table gives each target
+of the specification against the latest measured figure and the run that
+gave it. Timing figures come from sign-off with extracted parasitics and
+5% OCV.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup in func at SS | 1.2 GHz (833 ps), 5% OCV, 25 ps uncertainty | WNS -21.4 ps, TNS -0.28 ns at global route | R12 | open; detailed routing and extraction not finished |
-| Setup in func at FF | 833 ps | WNS +200.5 ps at global route | R12 | met at global route |
-| Hold in func | 8 ps uncertainty | SS +12.1 ps; FF -5.3 ps (TNS -0.007 ns) at global route | R12 | open at FF |
-| Shift, capture, mbist modes | 100 MHz shift, 1.2 GHz capture | constrained (`signoff --early` in CI); not timed on the routed block | | open |
-| Port registers | within 5% of the period (41.7 ps) of the mean clock arrival | -21.2 to +11.1 ps at SS, -13.8 to +10.3 ps at FF | R12 | met at global route |
-| Clock tree | built by script, macros on the register tree | clk insertion 648 ps, spread 157 ps at SS | R12 | built; spread costs the worst path 158 ps |
+| Core clock, setup in func at SS | 1.2 GHz (833 ps), 5% OCV, 25 ps uncertainty | WNS -221.0 ps, 231 endpoints, TNS -4.58 ns | R14 | open |
+| Setup at TT and FF | 833 ps | TT -11.5 ps (one endpoint), FF +101.5 ps | R14 | open at TT |
+| Hold | 8 ps uncertainty | SS +17.0 ps, TT +9.3 ps, FF -5.6 ps (7 endpoints) | R14 | open at FF |
+| Shift, capture, mbist modes | 100 MHz shift, 1.2 GHz capture | shift setup +4,612 ps, hold -5.6 ps at FF; capture and mbist as func | R14 | open |
+| Port registers | within 5% of the period (41.7 ps) of the mean clock arrival | 2 of 1,595 over, 53.9 ps at SS | R14 | open |
+| Clock tree | built by script, macros on the register tree, clock slew 60 ps | clock slew 143.7 ps on 32 pins at TT, behind routing shorts | R14 | open |
+| Slew and capacitance | Liberty's and 320 ps | 646 ps on 568 pins at SS; one output 0.8 fF over | R14 | open |
 | Line rate | 100% of minimum packets | 100% | bench `workload` | met in RTL and gate simulation |
 | First beat in to first beat out | at most 12 cycles | 10 cycles | every bench run | met in RTL and gate simulation |
-| Cells | about 50,000 | 61,872 at synthesis, 76,768 instances at global route | R12 | 24% over at synthesis; 16 extractors is the smallest count allowed |
-| SLVT share | at most 28% of cells | 0% of 71,426 cells at global route (LVT only) | R12, `make check-slvt` | met |
-| Outline | about 1.6:1 at 47% starting utilization | core 231.120 x 144.720 um, 1.597:1, 46.87%; die 235.440 x 149.040 um | R12 | met |
-| Signal layers | M1 to M7 (M8, M9 for power) | M2 to M7; global route without overflow; 7,855 router violations after three iterations | R12 | open |
-| Static IR drop | 3% at 1.25x full load (2.4% at full load) | not run | | open |
-| Idle power | at most 15% of full load, at SS 100 C and TT | 7.4% at SS, 4.4% at TT, with global-route parasitics | R12, `make check-power` | met before routing; open on the routed block |
-| Quarter-load power | at most 40% of full load, at SS 100 C and TT | 27.6% at SS, 25.7% at TT, with global-route parasitics | R12, `make check-power` | met before routing; open on the routed block |
-| Logic checks | equivalence, RTL match, structure, crossings, gate simulation | 6 of 6 checks pass on the R12 global-route netlist | R12 | met before routing |
-| Scan | 16 chains, shift through every chain | 16 chains, 18,486 bits shifted with no error | R12, `make check-scanshift` | met at global route |
+| Cells | about 50,000 | 61,872 at synthesis, 73,778 placed (fill and taps aside) | R14 | 24% over at synthesis; 16 extractors is the smallest count allowed |
+| SLVT share | at most 28% of cells | 0% (LVT only) | R14, `make check-slvt` | met |
+| Outline | about 1.6:1 at 47% starting utilization | core 231.120 x 144.720 um, 1.597:1, 46.87%; die 235.440 x 149.040 um, 35,090.0 um2 | R14 | met |
+| Signal layers | M1 to M7 (M8, M9 for power) | M2 to M7; 3,564 router violations and 295 shorts left | R14 | open |
+| DRC and LVS | no class of error beyond a stock block's | 142 markers in 7 rules; 155 shorts in the GDS | R14 | open |
+| Static IR drop | 3% at 1.25x full load (2.4% at full load) | VSS 4.27%, VDD 2.96% | R14 | open |
+| Idle power | at most 15% of full load, at SS 100 C and TT | not computed: the check stops on 9 clock nets without parasitics; 7.4% at SS and 4.4% at TT with global-route parasitics in R12 | R14, `make check-power` | open |
+| Quarter-load power | at most 40% of full load, at SS 100 C and TT | not computed (as above); 27.6% at SS and 25.7% at TT with global-route parasitics in R12 | R14, `make check-power` | open |
+| Logic checks | equivalence, RTL match, structure, crossings, gate simulation | all pass on the final netlist | R14 | met |
+| Scan | 16 chains, shift through every chain | 16 chains, 18,486 bits shifted with no error | R14, `make check-scanshift` | met |
 | Four-state reset | no control output unknown after reset | 11 outputs known in 600 samples | `make check-fourstate` | met in RTL simulation |
 | Bump array | one 50 um checkerboard | 15 bumps, 8 VDD and 7 VSS | `make check-bumps` | met |
-| Bench | every run passes | 11 of 11 runs pass | `make bench` | met |
+| Bench | every run passes | 16 of 16 items pass | `make bench` | met |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (default draw) | `make mutants` | met |
 | Coverage | 90% of lines and of branches | 99.7% of lines, 98.9% of branches | `make coverage` | met |
 
-The run table and the records of each run are in [runs/](runs/runs.rst).
+The run table and the records of each run are in [runs/](runs/runs.rst);
+the R14 record holds the report excerpts (worst paths, router violations,
+IR drop, power).
 
 Closed: the specification and interface documents, the review table, the
 reference model, the frozen RTL, the bench with its mutant and coverage
-scores, constraints for the four modes, scan stitching and shift, the clock
-trees with the port registers at the mean arrival, and global routing.
-Open: detailed routing, antenna repair and fill, GDS, the full sign-off run
-in every mode and corner, IR drop, and the power ratios on the routed block
-with extracted parasitics. Every open item has a row in
-[signoff/pending](signoff/pending), and the R12 record lists the changes
-that the next build needs. The remaining setup miss at SS comes from the
-clock tree's spread between gate levels, and max slew is missed on the scan
-enable's last stage to 168 SE pins. Every figure that rests on the fakeram
-macros' typical-only views is an estimate.
+scores, constraints for the four modes, scan stitching and shift, the
+clock trees, global routing, a routed database with GDS, and the whole
+sign-off run in every mode and corner, in which the logic, placement,
+macro, grid, power, parasitics and constraint checks pass. Open:
+detailed routing to zero violations, and with it DRC and LVS; setup at
+SS and TT and hold at FF; slew; port skew and clock slew; IR drop; and
+the own power-ratio check on the routed block. Every open item has a row
+in [signoff/pending](signoff/pending), and the R14 record lists the
+changes that the next build needs. Every figure that rests on the
+fakeram macros' typical-only views is an estimate.
 
 ## Layout of the repository
 
@@ -119,8 +124,12 @@ The test command is `make ci`, which `.ci/run` calls. It runs, in order:
 
 `make signoff` rebuilds the block from a clean checkout to GDS, runs
 `signoff run signoff/hds.toml` (every check, all four modes at SS, TT and
-FF), and then the project's own checks, and prints their verdicts. The
-project's own checks are:
+FF), and then the project's own checks, and prints their verdicts. With `SIGNOFF_RUN_ARGS=--record` the
+sign-off run also renews `runs/signoff.csv`. The flow stops the detailed
+router after three iterations, and the fill step's hook (`flow/eco.tcl`)
+repairs slew, setup and hold on the routed block only when the router has
+left no violation, or when `HDS_ECO=force` is given. The project's own
+checks are:
 
 | Target | Check | Bad input on which it fails |
 |---|---|---|
