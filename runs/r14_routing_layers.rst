@@ -138,9 +138,11 @@ on any route that is not clean unless ``HDS_ECO=force`` is given::
 
     [INFO FLW-0178] eco: skipped, the router left 4223 violations
 
-The hook was tried on the platform's small gcd design, where it repaired
-hold with 38 buffers, routed the 246 nets it had touched and their
-neighbours' nets to 0 violations, and wrote the fill database. On the
+The hook was tried on the platform's small gcd design, with the hold
+margin raised to 40 ps and the mode switches taken out so that it had
+work to do. It repaired hold with 38 buffers, routed the 246 nets it had
+touched and their neighbours' nets to 0 violations, and wrote the fill
+database. On the
 R14 global-route database, outside the flow, its removal of hold buffers
 took 30 of 31 off the failing setup paths and moved setup at SS from
 -198.8 to -132.5 ps with hold unchanged. It has not run on a routed hds
