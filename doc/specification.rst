@@ -504,7 +504,8 @@ Gate                                   Domain          Registers held through a 
 
 In ``test_mode`` the reset synchronizers are bypassed, and ``rst_n`` and
 ``trst_n`` drive their domains' resets directly, which lets the scan patterns
-control them.
+control them. The clk domain's reset stays synchronous there, so a low pulse
+on ``rst_n`` that covers no rising clk edge has no effect.
 
 7 Power
 =======
@@ -860,6 +861,8 @@ Run                    Traffic and checks
 ``resets``             ``rst_n`` with every clock gate closed; ``rst_n`` in mid-traffic with an
                        access in flight and a staged map word; accesses during ``rst_n`` and
                        in the first hclk cycle after it; a one-cycle ``rst_n`` pulse;
+                       in ``test_mode``, traffic with ``rst_n`` pulsed low around every
+                       falling clk edge, which must change nothing;
                        ``hresetn`` at seven points through a pending rule write, with the
                        neighbouring words read back; ``trst_n`` in mid-traffic, with IDCODE
                        read as soon as the TAP leaves reset

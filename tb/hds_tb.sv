@@ -337,7 +337,7 @@ module hds_tb;
 
   always @(posedge clk) begin
     bit reset_edge;
-    reset_edge = !sync3;
+    reset_edge = test_mode ? !rst_n : !sync3;
 
     check_outputs(cycle);
 
@@ -1081,6 +1081,16 @@ module hds_tb;
     rst_n = 1'b1;
   endtask
 
+  // rst_n low around the next falling clk edge, high at both rising edges
+  task automatic pulse_rst_n_at_falling_edge();
+    @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+    @(negedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+  endtask
+
   // ====================================================================
   // Tests
   // ====================================================================
@@ -1428,6 +1438,8 @@ module hds_tb;
     bit [31:0] old_rules [3];
     bit [31:0] written;
     bit [63:0] seen;
+    beat_t     header;
+    int        offset;
     bit        release_walk [5]   = '{0, 0, 1, 0, 0};
     bit        release_shift [13] = '{0, 0, 0, 1, 1, 0, 0, 0, 0, 0, 1, 1, 0};
 
@@ -1510,6 +1522,26 @@ module hds_tb;
     wait_cycles(10);
     rst_n = 1'b1;
     wait_for_okay();
+    check_counters();
+
+    // rst_n pulses between rising edges in capture mode
+    // test_mode takes rst_n straight to the clk-domain reset. Every register loads
+    // at rising clk edges only (hds Specification, section 3.2), so pulses around
+    // the falling edges must leave outputs, counters and AHB responses unchanged.
+    @(negedge clk);
+    test_mode = 1'b1;
+    wait_cycles(4);
+    for (int i = 0; i < 60; i++) begin
+      header = good_header(i % 2 ? good : other, random_range(16, 64));
+      offset = model.strip_offset(header);
+      push_packet(header, random_range(offset + 1 > 65 ? offset + 1 : 65, 128));
+    end
+    while (stream.queue.size() > 0 || driven.valid || model.expected.size() > 0)
+      pulse_rst_n_at_falling_edge();
+
+    // The pulses also cleared the synchronizer, so test_mode falls only once it has refilled
+    wait_cycles(4);
+    test_mode = 1'b0;
     check_counters();
 
     // hresetn at points through a rule write, short and long
