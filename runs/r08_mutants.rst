@@ -98,3 +98,42 @@ given below. It was not run again for the model check, which adds no RTL::
 
     PASS  coverage     3 of 3 items passed, 51 s
     lines_percent 99.7, branches_percent 98.9
+
+R16: reset pulses between rising edges
+--------------------------------------
+
+The extractor clock survivor needed a sequence that shows a load at a
+falling edge at the ports, since the bench reaches no register inside the
+block. In ``test_mode`` the clk domain's reset follows ``rst_n`` directly
+and stays synchronous (hds Specification, section 6), and nearly every
+clk-domain gate enable includes ``rst``. The ``resets`` run now ends with
+60 packets in ``test_mode`` while ``rst_n`` is pulled low from a quarter
+period before each falling clk edge to a quarter period after it. Every
+output beat, metadata word, counter and AHB response must match the model
+as if ``rst_n`` had stayed high. A register that loads at a falling edge
+takes the pulse that no rising edge sees.
+
+The bad input ``tests/cases/extractor_field1_falling_edge.patch`` clocks
+the pass 1 field gate of extractor 8 on the falling edge. The bench fails
+on it in the ``resets`` run only::
+
+    ERROR 1959.632 ns, clk cycle 2352: packet 62 (sop cycle 2342) output beat 0: meta_data field 24 is ff65, expected 2892
+
+The mutant check, before and after the new sequence, on the RTL of
+6d59a00 (proved equivalents in parentheses):
+
+==============  ===================  ===================  ===================  ===================
+Draw            All, before          All, after           Control, before      Control, after
+==============  ===================  ===================  ===================  ===================
+default         29 of 30 (1)         30 of 30 (1)         20 of 20 (2)         20 of 20 (2)
+``--seed 2``    26 of 30 (2)         26 of 30 (2)         19 of 20 (1)         19 of 20 (1)
+==============  ===================  ===================  ===================  ===================
+
+The ``--seed 2`` draw still stands exactly at the bar. Its survivors are
+``s5_term1_select[0]`` stuck at 0 in the strip unit, the entry-valid
+reduction stuck at 0 in the metadata unit's ``busy``, ``a_visible`` stuck
+at 1 and ``stage2_mty[2]`` stuck at 0 in the realigner, and, in control
+logic, ``s6_valid`` inverted in the metadata unit. They have not been
+answered. With the new sequence ``make bench`` passes (16 of 16 items)
+and ``make coverage`` gives 99.7% of lines and 99.3% of branches. The
+gate-level bench runs of sign-off were not run with it yet.

@@ -33,6 +33,7 @@ R14    091c4ba      global route    -198.8    -1.96    +17.0   0         --     
 R14    091c4ba      detail route    --        --       --      --        33,941   --           r14_routing_layers.rst
 R14    81f6d77      detail route    --        --       --      --        4,223    --           r14_routing_layers.rst
 R14    96c1a80      sign-off        -221.0    -4.58    +17.0   --        3,564    10,919       r14_routing_layers.rst
+R16    d75f493      bench           --        --       --      --        --       --           r08_mutants.rst
 =====  ===========  ==============  ========  =======  ======  ========  =======  ===========  ============================
 
 (m) synthesized area with the 5,969 um2 of macros. R03 was made with
