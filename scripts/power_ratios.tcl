@@ -58,24 +58,46 @@ if {$::env(HDS_PARASITICS) eq "estimate"} {
     read_spef $::env(HDS_PARASITICS)
 }
 
-# A driver without parasitics counts only where its net has a load. The
+# The report lists drivers without parasitics, then partially annotated
+# drivers, each followed by its loads that the RC network misses. A
+# driver without parasitics counts only where its net has a load. The
 # clock tree's dummy loads drive nothing.
 report_parasitic_annotation -report_unannotated > $result.parasitics.txt
 set channel [open $result.parasitics.txt]
 set unannotated {}
+set partial {}
+set section ""
 foreach line [split [read $channel] "\n"] {
-    set line [string trim $line]
-    if {$line eq "" || [string match Found* $line]} {
+    if {[regexp {^Found [0-9]+ unannotated drivers} $line]} {
+        set section drivers
         continue
     }
-    set pin [get_pins -quiet $line]
+    if {[regexp {^Found [0-9]+ partially unannotated drivers} $line]} {
+        set section partial
+        continue
+    }
+    set name [string trim $line]
+    if {$name eq ""} {
+        continue
+    }
+    if {$section eq "partial"} {
+        if {[string match "  *" $line]} {
+            lappend partial $name
+        }
+        continue
+    }
+    if {$section ne "drivers"} {
+        lappend unannotated $name
+        continue
+    }
+    set pin [get_pins -quiet $name]
     if {$pin ne ""} {
         set net [$pin net]
     } else {
-        set net [get_nets -quiet $line]
+        set net [get_nets -quiet $name]
     }
     if {$net eq ""} {
-        lappend unannotated $line
+        lappend unannotated $name
         continue
     }
     if {$net eq "NULL"} {
@@ -84,8 +106,11 @@ foreach line [split [read $channel] "\n"] {
     set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
     set outputs [get_ports -quiet -of_objects $net -filter "direction == output"]
     if {[llength $loads] + [llength $outputs] > 0} {
-        lappend unannotated $line
+        lappend unannotated $name
     }
+}
+if {$section eq ""} {
+    lappend unannotated "(no annotation report)"
 }
 close $channel
 
@@ -152,6 +177,7 @@ foreach inst [sta::network_leaf_instances] {
 
 set figures [open $result.figures w]
 puts $figures "parasitics_missing [llength $unannotated] [lrange $unannotated 0 9]"
+puts $figures "parasitics_partial [llength $partial] [lrange $partial 0 9]"
 puts $figures "pins_vcd           $pins_vcd"
 puts $figures "pins_total         $pins_total"
 puts $figures "clock_pins_vcd     [dict get $clock_origins vcd]"
