@@ -87,7 +87,8 @@ Bench runs are named as in the specification, section 10.
        simulation ``make check-fourstate`` (no control output unknown
        after reset); sign-off ``gatesim`` on the synthesized and the
        global-route netlists of run R12, every bench run from three random
-       starts and from all ones
+       starts and from all ones, and on the synthesized and final
+       netlists of run R15, all 11 bench runs on each
    * - 7
      - A reset of one domain alone broke the AHB crossing. A synchronizer on
        the release of ``hresetn`` lost the first transfer after release. A
@@ -110,8 +111,8 @@ Bench runs are named as in the specification, section 10.
      - One 50 um array with VDD and VSS alternating as a checkerboard, given
        to sign-off as feed points over each bump's footprint.
      - ``make check-bumps`` (feed points on one 50 um checkerboard);
-       sign-off ``ir`` with those feed points on the routed block of run
-       R14: 4.27% on VSS and 2.96% on VDD against 2.4%, still open
+       sign-off ``ir`` with those feed points on the routed blocks of runs
+       R14 and R15: 4.27% on VSS and 2.96% on VDD against 2.4%, still open
    * - 9
      - The strip term's field index depended on the extractor count. Index
        18 is a pass 1 field at 16 extractors and a pass 0 field at 20.
@@ -138,7 +139,13 @@ Bench runs are named as in the specification, section 10.
        specification).
      - gating checks in run R12 at global route, func mode: the root gate
        +99.1 ps setup at SS and +305.1 ps hold at FF, the worst clk gate
-       +2.9 ps (a realigner entry); the routed check is still to come
+       +2.9 ps (a realigner entry); on the routed block of run R15 with
+       the flow's extraction of its final database and 5% OCV, each corner
+       in a session of its own: the root gate +118.1 ps setup
+       at SS and +291.4 ps hold at FF, every gate enable's hold at FF
+       +45.6 ps or more, and two gate enables that miss setup at SS, the
+       strip unit's gate (-43.5 ps) and one realigner entry's (-7.0 ps),
+       open under the setup row of signoff/pending
    * - 12
      - The power ratios were to be measured at TT only, while the targets
        hold at SS 100 C, where SLVT leakage is about six times that at TT.
@@ -146,7 +153,10 @@ Bench runs are named as in the specification, section 10.
      - Both ratios are reported at SS 100 C, which binds, and at TT.
      - ``make check-power`` on the R12 global-route netlist with estimated
        parasitics: idle 7.4% and quarter 27.6% at SS 100 C, 4.4% and 25.7%
-       at TT; the figures with extracted parasitics are still to come
+       at TT; on the routed netlist of run R15 with extracted parasitics:
+       idle 7.2% and quarter 27.5% at SS 100 C, 4.2% and 25.6% at TT,
+       while the check fails on five load pins of one cloned clock gate
+       that its parasitics miss
    * - 13
      - The core size did not follow from its own inputs (29,100 um2 against
        29,721 um2).

@@ -33,6 +33,9 @@ R14    091c4ba      global route    -198.8    -1.96    +17.0   0         --     
 R14    091c4ba      detail route    --        --       --      --        33,941   --           r14_routing_layers.rst
 R14    81f6d77      detail route    --        --       --      --        4,223    --           r14_routing_layers.rst
 R14    96c1a80      sign-off        -221.0    -4.58    +17.0   --        3,564    10,919       r14_routing_layers.rst
+R15    2d60971      global route    --        --       --      0         --       --           r15_clean_signoff.rst
+R15    2d60971      detail route    --        --       --      --        4,223    --           r15_clean_signoff.rst
+R15    2d60971      sign-off        -221.0    -4.58    +17.0   --        3,564    10,919       r15_clean_signoff.rst
 R16    d75f493      bench           --        --       --      --        --       --           r08_mutants.rst
 =====  ===========  ==============  ========  =======  ======  ========  =======  ===========  ============================
 
@@ -53,4 +56,8 @@ parasitics; its first detailed route was stopped in the second
 iteration (count after the first), and the second was capped at three
 iterations. The sign-off row gives sign-off's own figures with extracted
 parasitics: the setup and hold slack of func at SS, the router
-violations that its checker found, and the placed cell area.
+violations that its checker found, and the placed cell area. R15 is
+``make signoff`` on a clean checkout, from synthesis to the verdict in
+one run; its global route was not read outside the flow, and its
+router and sign-off figures equal R14's. R16 is the bench run of the
+reset-pulse sequence, recorded with R08.

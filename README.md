@@ -13,9 +13,9 @@ TAP are part of the block. It is one flat level in ASAP7, clocked at
 1.2 GHz, with about 62,000 standard cells at synthesis and nine fakeram
 macros.
 
-![hds routed, run R14](doc/images/hds_routed.png)
+![hds routed, run R15](doc/images/hds_routed.png)
 
-The picture shows the routed block of run R14, drawn by `make
+The picture shows the routed block of run R15, drawn by `make
 layout-picture` from its final database without fill, taps and the supply
 mesh: the eight map macros as four facing pairs along the north edge with
 the rule table at the east end, the four extractor groups under them, the
@@ -25,58 +25,63 @@ toward the south edge, where all data pins sit.
 ## Targets and results
 
 The block is not signed off. The RTL is frozen at commit 6d59a00. Its
-sign-off build (run R14: the R12 build up to the clock trees, then global
-and detailed routing, the final database and GDS with the flow of commit
-96c1a80) reached GDS, and `signoff run signoff/hds.toml` judged it in
-every mode at SS, TT and FF. The block is one flat level, so flat timing
-is the sign-off timing. The router was capped at three iterations and
-left 4,223 violations, so routing, DRC and LVS are open, and setup, IR
-drop, slew and clock skew miss their targets. The table gives each target
-of the specification against the latest measured figure and the run that
-gave it. Timing figures come from sign-off with extracted parasitics and
-5% OCV.
+sign-off build is run R15: `make signoff` on a clean checkout of commit
+2d60971, which rebuilt the block from synthesis to the final database
+and GDS in one run, judged it with `signoff run signoff/hds.toml` in
+every mode at SS, TT and FF, and ran the project's own checks. The block
+is one flat level, so flat timing is the sign-off timing. R15 repeated
+the stages of R12 and R14 exactly, and its figures equal R14's. The
+router was capped at three iterations and left 4,223 violations, so
+routing, DRC and LVS are open, and setup, IR drop, slew and clock skew
+miss their targets. The table gives each target of the specification
+against the latest measured figure and the run that gave it. Timing
+figures come from sign-off with extracted parasitics and 5% OCV.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup in func at SS | 1.2 GHz (833 ps), 5% OCV, 25 ps uncertainty | WNS -221.0 ps, 231 endpoints, TNS -4.58 ns | R14 | open |
-| Setup at TT and FF | 833 ps | TT -11.5 ps (one endpoint), FF +101.5 ps | R14 | open at TT |
-| Hold | 8 ps uncertainty | SS +17.0 ps, TT +9.3 ps, FF -5.6 ps (7 endpoints) | R14 | open at FF |
-| Shift, capture, mbist modes | 100 MHz shift, 1.2 GHz capture | shift setup +4,612 ps, hold -5.6 ps at FF; capture and mbist as func | R14 | open |
-| Port registers | within 5% of the period (41.7 ps) of the mean clock arrival | 2 of 1,595 over, 53.9 ps at SS | R14 | open |
-| Clock tree | built by script, macros on the register tree, clock slew 60 ps | clock slew 143.7 ps on 32 pins at TT, behind routing shorts | R14 | open |
-| Slew and capacitance | Liberty's and 320 ps | 646 ps on 568 pins at SS; one output 0.8 fF over | R14 | open |
+| Core clock, setup in func at SS | 1.2 GHz (833 ps), 5% OCV, 25 ps uncertainty | WNS -221.0 ps, 231 endpoints, TNS -4.58 ns | R15 | open |
+| Setup at TT and FF | 833 ps | TT -11.5 ps (one endpoint), FF +101.5 ps | R15 | open at TT |
+| Hold | 8 ps uncertainty | SS +17.0 ps, TT +9.3 ps, FF -5.6 ps (7 endpoints) | R15 | open at FF |
+| Shift, capture, mbist modes | 100 MHz shift, 1.2 GHz capture | shift setup +4,612 ps, hold -5.6 ps at FF; capture and mbist as func | R15 | open |
+| Port registers | within 5% of the period (41.7 ps) of the mean clock arrival | 2 of 1,595 over, 53.9 ps at SS | R15 | open |
+| Clock tree | built by script, macros on the register tree, clock slew 60 ps | clock slew 143.7 ps on 32 pins at TT, behind routing shorts | R15 | open |
+| Slew and capacitance | Liberty's and 320 ps | 646 ps on 568 pins at SS; one output 0.8 fF over | R15 | open |
 | Line rate | 100% of minimum packets | 100% | bench `workload` | met in RTL and gate simulation |
 | First beat in to first beat out | at most 12 cycles | 10 cycles | every bench run | met in RTL and gate simulation |
-| Cells | about 50,000 | 61,872 at synthesis, 73,778 placed (fill and taps aside) | R14 | 24% over at synthesis; 16 extractors is the smallest count allowed |
-| SLVT share | at most 28% of cells | 0% (LVT only) | R14, `make check-slvt` | met |
-| Outline | about 1.6:1 at 47% starting utilization | core 231.120 x 144.720 um, 1.597:1, 46.87%; die 235.440 x 149.040 um, 35,090.0 um2 | R14 | met |
-| Signal layers | M1 to M7 (M8, M9 for power) | M2 to M7; 3,564 router violations and 295 shorts left | R14 | open |
-| DRC and LVS | no class of error beyond a stock block's | 142 markers in 7 rules; 155 shorts in the GDS | R14 | open |
-| Static IR drop | 3% at 1.25x full load (2.4% at full load) | VSS 4.27%, VDD 2.96% | R14 | open |
-| Idle power | at most 15% of full load, at SS 100 C and TT | not computed: the check stops on 9 clock nets without parasitics; 7.4% at SS and 4.4% at TT with global-route parasitics in R12 | R14, `make check-power` | open |
-| Quarter-load power | at most 40% of full load, at SS 100 C and TT | not computed (as above); 27.6% at SS and 25.7% at TT with global-route parasitics in R12 | R14, `make check-power` | open |
-| Logic checks | equivalence, RTL match, structure, crossings, gate simulation | all pass on the final netlist | R14 | met |
-| Scan | 16 chains, shift through every chain | 16 chains, 18,486 bits shifted with no error | R14, `make check-scanshift` | met |
+| Cells | about 50,000 | 61,872 at synthesis, 73,778 placed (fill and taps aside) | R15 | 24% over at synthesis; 16 extractors is the smallest count allowed |
+| SLVT share | at most 28% of cells | 0% (LVT only) | R15, `make check-slvt` | met |
+| Outline | about 1.6:1 at 47% starting utilization | core 231.120 x 144.720 um, 1.597:1, 46.87%; die 235.440 x 149.040 um, 35,090.0 um2 | R15 | met |
+| Signal layers | M1 to M7 (M8, M9 for power) | M2 to M7; 3,564 router violations and 295 shorts left | R15 | open |
+| DRC and LVS | no class of error beyond a stock block's | 142 markers in 7 rules; 155 shorts in the GDS | R15 | open |
+| Static IR drop | 3% at 1.25x full load (2.4% at full load) | VSS 4.27%, VDD 2.96% | R15 | open |
+| Idle power | at most 15% of full load, at SS 100 C and TT | 7.2% at SS, 4.2% at TT (check fails on 5 load pins of one cloned clock gate outside the extracted parasitics) | R15, `make check-power` | met, check open |
+| Quarter-load power | at most 40% of full load, at SS 100 C and TT | 27.5% at SS, 25.6% at TT (as above) | R15, `make check-power` | met, check open |
+| Logic checks | equivalence, RTL match, structure, crossings, gate simulation | all pass on the final netlist | R15 | met |
+| Scan | 16 chains, shift through every chain | 16 chains, 18,486 bits shifted with no error | R15, `make check-scanshift` | met |
 | Four-state reset | no control output unknown after reset | 11 outputs known in 600 samples | `make check-fourstate` | met in RTL simulation |
 | Bump array | one 50 um checkerboard | 15 bumps, 8 VDD and 7 VSS | `make check-bumps` | met |
 | Bench | every run passes | 16 of 16 items pass | `make bench` | met |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (default draw) | `make mutants` | met |
-| Coverage | 90% of lines and of branches | 99.7% of lines, 98.9% of branches | `make coverage` | met |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (default draw); 26 of 30, 19 of 20 (`--seed 2`) | R16, `make mutants` | met |
+| Coverage | 90% of lines and of branches | 99.7% of lines, 99.3% of branches | R16, `make coverage` | met |
 
 The run table and the records of each run are in [runs/](runs/runs.rst);
 the R14 record holds the report excerpts (worst paths, router violations,
-IR drop, power).
+IR drop, power), and the R15 record those of the clean-checkout build, the
+power ratios and the cause of the hold buffers on the input ports.
 
 Closed: the specification and interface documents, the review table, the
 reference model, the frozen RTL, the bench with its mutant and coverage
 scores, constraints for the four modes, scan stitching and shift, the
-clock trees, global routing, a routed database with GDS, and the whole
-sign-off run in every mode and corner, in which the logic, placement,
-macro, grid, power, parasitics and constraint checks pass. Open:
-detailed routing to zero violations, and with it DRC and LVS; setup at
-SS and TT and hold at FF; slew; port skew and clock slew; IR drop; and
-the own power-ratio check on the routed block. Every open item has a row
-in [signoff/pending](signoff/pending), and the R14 record lists the
+clock trees, global routing, a routed database with GDS, one
+`make signoff` run from a clean checkout to a verdict in every mode and
+corner, in which the lock, logic, placement, macro, grid, power,
+parasitics and constraint checks pass, and the idle and quarter-load
+power ratios, which meet their budgets. Open: detailed routing to zero
+violations, and with it DRC and LVS; setup at SS and TT and hold at FF;
+slew; port skew and clock slew; IR drop; and the own power-ratio check,
+which fails on five load pins of one cloned clock gate that its
+parasitics miss. Every open item has a row in
+[signoff/pending](signoff/pending), and the R14 and R15 records list the
 changes that the next build needs. Every figure that rests on the
 fakeram macros' typical-only views is an estimate.
 
