@@ -135,5 +135,9 @@ reduction stuck at 0 in the metadata unit's ``busy``, ``a_visible`` stuck
 at 1 and ``stage2_mty[2]`` stuck at 0 in the realigner, and, in control
 logic, ``s6_valid`` inverted in the metadata unit. They have not been
 answered. With the new sequence ``make bench`` passes (16 of 16 items)
-and ``make coverage`` gives 99.7% of lines and 99.3% of branches. The
-gate-level bench runs of sign-off were not run with it yet.
+and ``make coverage`` gives 99.7% of lines and 99.3% of branches.
+Sign-off's gate-level bench, ``signoff run signoff/hds.toml --only
+gatesim`` at commit 752b1f3, ran all 11 bench runs with the new sequence
+on the synthesized and final netlists of R15::
+
+    PASS  gatesim      22 of 22 items passed, 190 s

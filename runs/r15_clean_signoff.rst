@@ -12,10 +12,10 @@ that went the whole way in one run.
 Build
 -----
 
-Each stage repeated R12 and R14 exactly: global route needed the same
-nine extra iterations and ended with no overflow, the same usage on
-every layer, and the same 983,031 um of wire, and the repair after it
-found the same 2,593 hold misses and inserted the same 375 buffers::
+Each stage repeated R12 up to the tree and R14 after it. Global route
+started 14 extra iterations and ended with no overflow, R14's usage on
+every layer and 983,031 um of wire, and the repair after it found the
+same 2,593 hold misses and inserted the same 375 buffers::
 
     [INFO RSZ-0046] Found 2593 endpoints with hold violations.
         final |       0 |     375 |            0 |    +1.3% |  10.007 |   0.000 | g_header[0].copy[348]$_DFF_P_/SI
@@ -71,16 +71,17 @@ The same register's late arrival is 435.65 ps, so the 5% derates on
 the block's own tree open 56 ps between the early and the late arrival
 of the reference, and the timer gives an input delay with a reference
 pin no reconvergence credit. Every input port register therefore needs
-about a tenth of the insertion delay as hold margin at FF, and pays
-for it again at SS, where the same spread is about 100 ps. With
+about a tenth of the insertion delay as hold margin at FF, and the
+buffers that give it cost setup at SS, where the insertion delay is
+about 700 ps. With
 placement parasitics the six buffers add 16 ps each at FF and 31 to 39
 ps at SS. After routing they drive 10 to 14 fF each and take about
 70 ps each at SS, which is R14's sign-off miss of -221 ps on this path.
 
 The clock latencies of the tree, grouped by the gates above each
 register (fast and slow corner each in a session of its own, placement
-parasitics, mean of 12,759 clk registers 712.1 ps at SS and 432.8 ps at
-FF):
+parasitics, offsets from the mean of the 12,759 registers outside the
+AHB and TAP units, 712.1 ps at SS and 432.8 ps at FF):
 
 ==========================================  =========  ===========  ==================  ===========
 Registers under                             Count      SS mean ps   SS range ps         FF mean ps
@@ -104,8 +105,9 @@ extractor windows                           512        +69.5        +21.1 to +12
 Each group is balanced within about 30 ps, but the groups are not: the
 extractors' windows sit 70 ps after the mean at SS and the realigner's
 registers 17 ps before it. The port registers sit within the 41.7 ps
-window on average, yet the reference register differs from them in its
-gate levels, so the early and late spread does not cancel.
+window on average, but the early and late spread never cancels for a
+port register, since the timer gives no credit for the part of the tree
+that it shares with the reference.
 
 The repair after the tree found 2,212 hold misses and inserted 3,479
 hold buffers (2.3% of the area). Followed to the pin that each chain of

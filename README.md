@@ -30,7 +30,7 @@ sign-off build is run R15: `make signoff` on a clean checkout of commit
 and GDS in one run, judged it with `signoff run signoff/hds.toml` in
 every mode at SS, TT and FF, and ran the project's own checks. The block
 is one flat level, so flat timing is the sign-off timing. R15 repeated
-the stages of R12 and R14 exactly, and its figures equal R14's. The
+the stages of R12 up to the tree and of R14 after it, and its figures equal R14's. The
 router was capped at three iterations and left 4,223 violations, so
 routing, DRC and LVS are open, and setup, IR drop, slew and clock skew
 miss their targets. The table gives each target of the specification
