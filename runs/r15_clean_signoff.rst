@@ -224,9 +224,12 @@ connects its pins, but the reader does not find the instance::
 
     [WARNING STA-1648] 6_final.spef line 4562327, instance clone_1_u_gate_tables/u_icg:GCLK not found.
 
-The original ``u_gate_tables/u_icg`` is found. With the '/' of that name
-escaped in a copy of the SPEF's name map, the reader still warns and the
-same five pins stay outside, so the cause is not resolved. R14's
+The original ``u_gate_tables/u_icg`` is found. The database keeps the
+module hierarchy (160 module instances), and the clone is a cell at the
+top whose own name holds the '/', although the timer finds it by that
+name (``sta::find_instance``). With the '/' escaped in a copy of the
+SPEF's name map, the reader still warns and the same five pins stay
+outside, so the cause is not resolved. R14's
 count of nine came from reading the driver lines of partly annotated
 nets as nets of their own. The make signoff run of R15 ran the check of
 commit 2d60971, which fails on the same pins.
