@@ -121,6 +121,12 @@ export SLEW_MARGIN            = 20
 export CAP_MARGIN             = 20
 export HDS_HOLD_SETUP_MARGIN  ?= 50
 
+# Setup repair after the tree and after global route works to 25 ps of
+# slack. R17 left -56.9 ps at global route and -113.1 ps routed at SS:
+# the map's read path was repaired at global route and lost about 60 ps
+# to the routed wire.
+export SETUP_SLACK_MARGIN     = 25
+
 # ======================================================================
 # Routing
 # ======================================================================

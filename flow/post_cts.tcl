@@ -11,11 +11,20 @@ source [file join [file dirname [info script]] rename_clones.tcl]
 # Macro clock pins on the register tree
 # ======================================================================
 
-# Each macro taken off its clock net by cts.tcl goes on the leaf net
-# of that net's tree whose driver is nearest to its clock pin. Only
-# buffers lie between the two nets, so the macro keeps its clock and
-# gating, and it is clocked with the registers around it.
+# Each macro taken off its clock net by cts.tcl is clocked beside the
+# leaf net of that net's tree whose driver is nearest to its clock pin.
+# Only buffers lie between the two nets, so the macro keeps its clock
+# and gating, and it is clocked with the registers around it.
+#
+# R17 hung the clock pins on those leaf nets themselves, 28 to 77 um
+# from their drivers, three macros on one of them. The wire and the
+# macro pins slowed that leaf net's edges: sign-off found 97.9 ps of
+# clock slew at TT on 25 register clock pins (u_map/read_macro[2]),
+# against 60 ps. Each macro therefore gets a buffer of its own, a copy
+# of the leaf driver on the same input net, so that the leaf net keeps
+# the load that the tree builder balanced.
 set block [ord::get_db_block]
+set macro_buffers 0
 dict for {name net_name} $::macro_clock_nets {
     set macro     [$block findInst $name]
     set clock_pin [$macro findITerm clk]
@@ -59,16 +68,42 @@ dict for {name net_name} $::macro_clock_nets {
             lassign [$driver getAvgXY] -> driver_x driver_y
             set dist [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
             if {$best_dist < 0 || $dist < $best_dist} {
-                set best_net  $net
-                set best_dist $dist
+                set best_net    $net
+                set best_dist   $dist
+                set best_driver $driver
             }
         }
         set frontier $next
     }
-    $clock_pin connect $best_net
-    utl::info FLW 153 [format "post cts: %s clocked from %s, driver %.1f um away" \
-        $name [$best_net getName] [expr {$best_dist / double([$block getDbUnitsPerMicron])}]]
+    if {$best_dist < 0} {
+        utl::error FLW 154 "post cts: no leaf net with registers found for $name under $net_name"
+    }
+
+    # The macro's own buffer: the leaf driver's cell on the leaf driver's
+    # input net, placed beside it and legalized by the detailed placement
+    # below
+    set leaf_driver [$best_driver getInst]
+    set leaf_master [$leaf_driver getMaster]
+    if {![string match BUF* [$leaf_master getName]]} {
+        utl::error FLW 155 "post cts: leaf net [$best_net getName] is driven by [$leaf_master getName], not a buffer"
+    }
+    set source_net [[$leaf_driver findITerm A] getNet]
+    incr macro_buffers
+    set buffer [odb::dbInst_create $block $leaf_master "macro_clkbuf_$macro_buffers"]
+    lassign [$leaf_driver getLocation] driver_x driver_y
+    $buffer setLocation $driver_x $driver_y
+    $buffer setPlacementStatus PLACED
+    set macro_net [odb::dbNet_create $block "macro_clknet_$macro_buffers"]
+    $macro_net setSigType CLOCK
+    [$buffer findITerm A] connect $source_net
+    [$buffer findITerm Y] connect $macro_net
+    $clock_pin connect $macro_net
+    utl::info FLW 153 [format "post cts: %s clocked by %s (%s) beside the driver of %s, %.1f um away" \
+        $name [$buffer getName] [$leaf_master getName] [$best_net getName] \
+        [expr {$best_dist / double([$block getDbUnitsPerMicron])}]]
 }
+# The new buffers take their supplies from the grid's connection rules
+global_connect
 
 # ======================================================================
 # Constraints and repair
