@@ -11,14 +11,16 @@ FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/hds/$(FLOW_VARIANT)
 # line. DFFHQx4 has no scan twin, SDFL is the falling-edge scan flop,
 # and the RVT cells are read only for the port driver.
 #
-# Four cells are left out for their pin access. Of the 1,432 M1 and M2
-# end-of-line markers that R17's router left after three iterations,
-# 1,154 sit on them: AO221x1 567 on 1,275 instances, OA211x2 363 on
-# 4,765, OAI22x1 158 M1 spacing markers on 4,192 (R14: no iteration
-# clears them) and OA33x2 66 on 455. Synthesis without them gave 65,945
-# cells against 61,881 and 4.8% more area.
+# Three cells are left out for their pin access. Of the 1,432 M1 and M2
+# end-of-line and spacing markers that R17's router left after three
+# iterations, 791 sit on them: AO221x1 567 on 1,275 instances, OAI22x1
+# 158 M1 spacing markers on 4,192 (R14: no iteration clears them) and
+# OA33x2 66 on 455. OA211x2 (363 on 4,765) stays: without it too, an
+# extractor grew from 180.0 to 215.2 um2 and its placement region was
+# 45% full. Synthesis without the three gave 62,657 cells against
+# 61,881, and 187.0 um2 an extractor.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R \
-                AO221x1_ASAP7* OA211x2_ASAP7* OAI22x1_ASAP7* OA33x2_ASAP7*
+                AO221x1_ASAP7* OAI22x1_ASAP7* OA33x2_ASAP7*
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
