@@ -279,9 +279,53 @@ driven from far away, stay late. Clock slew at TT is 97.9 ps on 25 pins
     fail port_skew/func/SS/clk: 0.073502 ns (at most 0.04165), u_ingress/s1_cut$_SDFF_PP0_/CLK at 0.7049, mean 0.6314; 16 of 1596 port registers over
     fail slew/func/TT: 97.903 ps (at most 60), u_map/read_macro[2]$_DFFE_PP_/CLK; 25 of 12943 pins over
 
-Not checked in this record: the constraint checks of the sign-off run,
-which had not finished, and its verdict line; the power-ratio check,
-which stopped as described.
+Not checked when this record was first written: the constraint checks
+of the sign-off run, which had not finished, and its verdict line; the
+power-ratio check, which stopped as described.
+
+Read after the first record
+---------------------------
+
+The sign-off run ended 41 minutes after its start. The sdc (40 of 40),
+constrained (33 of 33), exceptions (3 of 3) and goals (3 of 3) checks
+passed, and its verdict line is::
+
+    SIGNOFF FAIL hds (not signed off): 21 passed; failed: ir; open: routing, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The ir failure is the stale pending row of an item that now passes,
+removed after this run.
+
+Power-ratio check. The timer's dump reader handles no value change of a
+real variable: of ``r733.9 2F&`` it skips the value and then reads the
+identifier as a token of its own, and an identifier that begins with
+``#`` (here ``#S&``, the bench's real ``DRIVE_DELAY``) is taken for a
+time, which ``stoll`` cannot convert. The simulator hands out
+identifiers in order, so a new bench declaration moved ``#S&`` onto a
+real variable; ``bist_update_cycle`` itself is not the cause. From
+commit cdc279a the check leaves real and string variables out of each
+dump before the timer reads it, and fails on any other line that it
+does not recognize (seen to fail on a dump with the real value change
+of a kept variable). On R17's final database, with the OpenRCX
+parasitics of R17's own check, it passes::
+
+    SS   idle  7.3 %   quarter 27.2 %   (budgets 15 % and 40 %)
+    TT   idle  4.3 %   quarter 25.3 %
+    POWER RATIOS PASS
+
+Router markers by cell. The 1,432 M1 and M2 markers of the router's
+last report (end-of-line keep-outs on M2 and spacing on M1) were mapped
+to the cell under each with an OpenROAD script on the routed database:
+AO221x1 567 (1,275 instances), OA211x2 363 (4,765), OAI22x1 158, all M1
+spacing (4,192), OA33x2 66 (455), SDFHx1 51 (12,761), AO21x1 33
+(3,284), and 194 spread over 14 other cells or outside any cell.
+
+Clock slew and the macros. cts.tcl takes the macros off the tree and
+post_cts.tcl hung each clock pin on the leaf net whose driver was
+nearest: 28.0 to 76.9 um away, three macros on ``clknet_leaf_7_clk_regs``
+and two on ``clknet_leaf_12_clk_regs``. In sign-off's worst setup path
+that leaf net carries 91.2 fF at 160 ps slew, and the trunk registers on
+it (``u_map/read_macro[2]``) are clocked about 180 ps after the map's
+read data registers that they feed.
 
 Next changes
 ------------
@@ -294,5 +338,5 @@ Next changes
 - Clock latency: the pin buffer and the rewiring of the datapath gate
   after the tree, estimated above; removing the datapath gate is a
   change of the clock-gate hierarchy for the design review.
-- The power-ratio check's dump reader, and the M9 grid of commit 60b2ea8
-  through a build.
+- The power-ratio check's dump reader (done in cdc279a, above), and the
+  M9 grid of commit 60b2ea8 through a build.

@@ -57,8 +57,8 @@ parasitics and 5% OCV.
 | Signal layers | M1 to M7 (M8, M9 for power) | M2 to M7; router capped at three iterations, 3,458 violations left; sign-off's checker 2,915 | R17 | open |
 | DRC and LVS | no class of error beyond a stock block's | 8 rules beyond a stock block's (7 at router violations, M9.W.5 on the 5.0 um M9 straps); 121 shorts in the GDS | R17 | open |
 | Static IR drop | 3% at 1.25x full load (2.4% at full load) | VDD 1.63%, VSS 1.97% (macro power an estimate) | R17 | met |
-| Idle power | at most 15% of full load, at SS 100 C and TT | 7.2% at SS, 4.2% at TT on R15; the check stops on R17's bench dump (read_vcd) | R15, `make check-power` | met on R15, check open |
-| Quarter-load power | at most 40% of full load, at SS 100 C and TT | 27.5% at SS, 25.6% at TT on R15 (as above) | R15, `make check-power` | met on R15, check open |
+| Idle power | at most 15% of full load, at SS 100 C and TT | 7.3% at SS, 4.3% at TT | R17, `make check-power` at cdc279a | met on R17 (not signed off) |
+| Quarter-load power | at most 40% of full load, at SS 100 C and TT | 27.2% at SS, 25.3% at TT | R17, `make check-power` at cdc279a | met on R17 (not signed off) |
 | Logic checks | equivalence, RTL match, structure, crossings, gate simulation | all pass on the final netlist | R15 | met |
 | Scan | 16 chains, shift through every chain | 16 chains, 18,486 bits shifted with no error | R15, `make check-scanshift` | met |
 | Four-state reset | no control output unknown after reset | 11 outputs known in 600 samples | `make check-fourstate` | met in RTL simulation |
@@ -80,8 +80,8 @@ sized from the full-load current that passes the IR check, the hand-off
 views (`make views`) and the power and IR reports. Open: detailed routing
 to zero violations, and with it DRC and LVS; setup at SS (the map macros'
 read path and the extractors' window loads) and hold at SS and FF by a
-few picoseconds; slew; the clock checks; and the own power-ratio check,
-which now stops on the bench's dump before it computes a ratio. Every open
+few picoseconds; slew; and the clock checks. The own power-ratio check
+passes on R17's final database, which is not signed off. Every open
 item has a row in [signoff/pending](signoff/pending), and the R17 record
 gives the cause found for each and the changes that the next build needs.
 Every figure that rests on the fakeram macros' typical-only views is an
