@@ -22,7 +22,15 @@ source [file join [file dirname [info script]] rename_clones.tcl]
 # clock slew at TT on 25 register clock pins (u_map/read_macro[2]),
 # against 60 ps. Each macro therefore gets a buffer of its own, a copy
 # of the leaf driver on the same input net, so that the leaf net keeps
-# the load that the tree builder balanced.
+# the load that the tree builder balanced. On R17's placed database,
+# with placement parasitics at SS, one such buffer beside the leaf
+# driver drove up to 77 um of wire to the pin at 157 ps of slew, and one
+# at the pin, with the long wire on its input, clocked the macros 60 to
+# 115 ps after the registers' mean. The branch therefore has two
+# buffers: a BUFx12 beside the leaf driver drives the wire, and a copy
+# of the leaf driver at the pin drives the pin. Fed from the leaf
+# driver's input net, that branch clocked the macros at 791 to 813 ps,
+# so it is fed from the net one buffer above.
 set block [ord::get_db_block]
 set macro_buffers 0
 dict for {name net_name} $::macro_clock_nets {
@@ -79,27 +87,49 @@ dict for {name net_name} $::macro_clock_nets {
         utl::error FLW 154 "post cts: no leaf net with registers found for $name under $net_name"
     }
 
-    # The macro's own buffer: the leaf driver's cell on the leaf driver's
-    # input net, placed beside it and legalized by the detailed placement
-    # below
+    # The macro's own branch, beside the leaf driver: a BUFx12 there
+    # drives the wire to a
+    # copy of the leaf driver at the macro's clock pin, which drives the
+    # pin alone. The copy is placed inside the core and legalized by the
+    # detailed placement below.
     set leaf_driver [$best_driver getInst]
     set leaf_master [$leaf_driver getMaster]
     if {![string match BUF* [$leaf_master getName]]} {
         utl::error FLW 155 "post cts: leaf net [$best_net getName] is driven by [$leaf_master getName], not a buffer"
     }
+    # The branch's two buffers take the place of the leaf driver's one,
+    # so it starts one level up, on the net that drives the leaf driver
+    # when a buffer drives that net
     set source_net [[$leaf_driver findITerm A] getNet]
+    foreach iterm [$source_net getITerms] {
+        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set source_net [[[$iterm getInst] findITerm A] getNet]
+        }
+    }
     incr macro_buffers
-    set buffer [odb::dbInst_create $block $leaf_master "macro_clkbuf_$macro_buffers"]
+    set wire_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+    set wire_buffer [odb::dbInst_create $block $wire_master "macro_clkdrv_$macro_buffers"]
     lassign [$leaf_driver getLocation] driver_x driver_y
-    $buffer setLocation $driver_x $driver_y
+    $wire_buffer setLocation $driver_x $driver_y
+    $wire_buffer setPlacementStatus PLACED
+    set wire_net [odb::dbNet_create $block "macro_clkwire_$macro_buffers"]
+    $wire_net setSigType CLOCK
+    [$wire_buffer findITerm A] connect $source_net
+    [$wire_buffer findITerm Y] connect $wire_net
+
+    set buffer [odb::dbInst_create $block $leaf_master "macro_clkbuf_$macro_buffers"]
+    set core [$block getCoreArea]
+    set buffer_x [expr {max([$core xMin], min([$core xMax] - [$leaf_master getWidth], round($pin_x)))}]
+    set buffer_y [expr {max([$core yMin], min([$core yMax] - [$leaf_master getHeight], round($pin_y)))}]
+    $buffer setLocation $buffer_x $buffer_y
     $buffer setPlacementStatus PLACED
     set macro_net [odb::dbNet_create $block "macro_clknet_$macro_buffers"]
     $macro_net setSigType CLOCK
-    [$buffer findITerm A] connect $source_net
+    [$buffer findITerm A] connect $wire_net
     [$buffer findITerm Y] connect $macro_net
     $clock_pin connect $macro_net
-    utl::info FLW 153 [format "post cts: %s clocked by %s (%s) beside the driver of %s, %.1f um away" \
-        $name [$buffer getName] [$leaf_master getName] [$best_net getName] \
+    utl::info FLW 153 [format "post cts: %s clocked by %s and %s (%s) at its pin, beside the driver of %s, %.1f um away" \
+        $name [$wire_buffer getName] [$buffer getName] [$leaf_master getName] [$best_net getName] \
         [expr {$best_dist / double([$block getDbUnitsPerMicron])}]]
 }
 # The new buffers take their supplies from the grid's connection rules
