@@ -95,6 +95,15 @@ export POST_PDN_TCL = $(HDS_FLOW)/post_pdn.tcl
 # the router's violations, while the east end of the middle band stayed
 # empty, so the cells are spread further than the platform's 0.60
 export PLACE_DENSITY         = 0.55
+
+# The placer's timing-driven pass keeps the buffering of its repair
+# (about 3,800 buffers in, 3,100 out) while the regions' cells are
+# nearly placed. In R17 the wire length then grew sixfold within 110
+# iterations, until the placer reverted to its snapshot at 19% overflow;
+# in R18's first attempt the overflow stayed at 39% for 1,500 iterations
+# with no revert, and the run was stopped. The pass now only weights the
+# nets, and the repair after global placement does the buffering.
+export GPL_KEEP_OVERFLOW     = 0
 export POST_GLOBAL_PLACE_TCL = $(HDS_FLOW)/post_place.tcl
 
 # Scan chains are stitched on the globally placed cells, ahead of the
