@@ -97,13 +97,14 @@ export POST_PDN_TCL = $(HDS_FLOW)/post_pdn.tcl
 export PLACE_DENSITY         = 0.55
 
 # The placer's timing-driven pass keeps the buffering of its repair
-# (about 3,800 buffers in, 3,100 out) while the regions' cells are
-# nearly placed. In R17 the wire length then grew sixfold within 110
-# iterations, until the placer reverted to its snapshot at 19% overflow;
-# in R18's first attempt the overflow stayed at 39% for 1,500 iterations
-# with no revert, and the run was stopped. The pass now only weights the
-# nets, and the repair after global placement does the buffering.
-export GPL_KEEP_OVERFLOW     = 0
+# (about 3,800 buffers in, 3,100 out), and the wire length then grows
+# sixfold until the placer reverts to a snapshot at about 20% overflow
+# (R17). Without the kept buffering (GPL_KEEP_OVERFLOW = 0, R19's second
+# attempt) the same revert came at 24% overflow, and the repair after
+# placement strung up to 16 buffers in series on the realigner's offset
+# selects: -346.5 ps at SS on the placed block with ideal clocks, against
+# R17's -24.0 ps, and -571.8 ps when the repair after the tree began
+# (R17 -188.4). The pass therefore keeps its buffering, as in R17.
 export POST_GLOBAL_PLACE_TCL = $(HDS_FLOW)/post_place.tcl
 
 # Scan chains are stitched on the globally placed cells, ahead of the
