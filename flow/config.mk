@@ -105,6 +105,14 @@ export PLACE_DENSITY         = 0.55
 # selects: -346.5 ps at SS on the placed block with ideal clocks, against
 # R17's -24.0 ps, and -571.8 ps when the repair after the tree began
 # (R17 -188.4). The pass therefore keeps its buffering, as in R17.
+#
+# In all three runs the wire length began to grow within 20 iterations
+# of the placer's second reweighting of the nets, at 19.5% overflow,
+# kept buffering or not; in R19's first attempt, with R17's settings,
+# the overflow then stayed at 39% for 1,500 iterations and was stopped.
+# The nets are therefore reweighted once, at 64% overflow, where the
+# placer still has the spreading ahead of it.
+export GLOBAL_PLACEMENT_ARGS = -timing_driven_net_reweight_overflow 64
 export POST_GLOBAL_PLACE_TCL = $(HDS_FLOW)/post_place.tcl
 
 # Scan chains are stitched on the globally placed cells, ahead of the
