@@ -5,9 +5,9 @@ R19: second closure build
 R19 is the second build after the first full pass (R15). It ran from a
 clean build folder on a clone of the repository: synthesis and the
 floorplan at commit 66cd8af, placement and every later stage at commit
-0c90440, whose changes since 66cd8af touch only flow/post_cts.tcl,
-flow/config.mk (GPL_KEEP_OVERFLOW, read first by global placement) and
-documents. Threads: 12 up to global route.
+f044ef3, whose changes since 66cd8af touch only flow/post_cts.tcl,
+flow/config.mk (placer settings, read first by global placement) and
+documents. Threads: 12 up to global route, 14 in detailed route.
 
 Changes
 -------
@@ -26,24 +26,53 @@ buffers beside a leaf driver           77 um from its driver: 97.9 ps clock slew
                                        TT on its 25 register pins
 Setup repair to 25 ps of slack         -56.9 ps at global route, -113.1 ps routed      flow/config.mk
                                        at SS
-Placer keeps no buffers of its         wire length grew sixfold after the kept         flow/config.mk
-timing-driven pass                     repair; R17's placer reverted to a snapshot
-                                       at 19% overflow
+One timing-driven reweighting of the   the placer diverged after its second            flow/config.mk
+nets, at 64% overflow                  reweighting at 19.5% overflow (below)
 test_mode given 10 ns in the flow      setup repair after the tree held at -9.7 ps     constraints
 constraints                            on test_mode paths
 Power-ratio check drops real           the timer's dump reader stopped ('stoll')       scripts/check_power_ratios
 variables from the dumps               on R17's dumps
 =====================================  ==============================================  ==============================
 
-The first attempt of R19 (at commit 66cd8af, without GPL_KEEP_OVERFLOW)
-was stopped in global placement: after the timing-driven pass kept its
-buffering, the overflow stayed at 39% from iteration 1,900 to 3,260
-while the wire length stood six times above its value before the pass
-and the density penalty grew to 6e12::
+Attempts stopped before the build
+---------------------------------
 
-     1750 |   0.2628 |  5.594346e+05 |   +0.06% |  4.82e-06 |  (extractors_0)
-     1780 |   0.1772 |  3.509020e+06 | +292.49% |  1.08e-05 |  (extractors_3)
-     3260 |   0.3928 |  5.792138e+06 |   +0.81% |  6.15e+12 |
+Three attempts at the placement went before the build.
 
-The attempt before it, at commit cdc279a with OA211x2 also left out,
-stopped in the floorplan on the region check (extractors_0 45% full).
+1. Commit cdc279a, with OA211x2 also left out: the floorplan's region
+   check stopped it, since an extractor grew from 180.0 to 215.2 um2
+   and its region was 45% full. OA211x2 came back (commit 66cd8af).
+2. Commit 66cd8af, R17's placer settings: after the placer's second
+   timing-driven reweighting, at 19.5% overflow, kept its buffering, the
+   wire length grew sixfold and the overflow then stayed at 39% from
+   iteration 1,900 to 3,260, the density penalty growing to 6e12, with
+   no revert. It was stopped::
+
+        1750 |   0.2628 |  5.594346e+05 |   +0.06% |  4.82e-06 |  (extractors_0)
+        1780 |   0.1772 |  3.509020e+06 | +292.49% |  1.08e-05 |  (extractors_3)
+        3260 |   0.3928 |  5.792138e+06 |   +0.81% |  6.15e+12 |
+
+3. Commit 0c90440, GPL_KEEP_OVERFLOW = 0 (the reweightings only weight
+   the nets): the wire length grew 28.7% within 20 iterations of the
+   second reweighting, and the placer reverted to iteration 1,198 at
+   23.6% overflow. The repair after placement then buffered the
+   realigner's offset selects as chains of up to 16 buffers in series.
+   With ideal clocks and placement parasitics at SS, the placed block
+   read -346.5 ps (TNS -95.4 ns) against R17's -24.0 ps (-0.17 ns), on
+   the path from ``u_realigner/offset_q[4]`` to
+   ``u_realigner/stage1_data[20]``; the repair after the tree began at
+   -571.8 ps on 1,521 endpoints (R17 -188.4 ps on 334). It was stopped
+   in its tree stage, and GPL_KEEP_OVERFLOW was taken out again
+   (commit 85ab0dd).
+
+In R17 and in attempts 2 and 3 the divergence began within 20
+iterations of the second reweighting, kept buffering or not. The build
+therefore reweights the nets once, at 64% overflow (commit f044ef3).
+
+Tried on attempt 3's repaired placement and not kept: cells that belong
+to no region (repair buffers) joined the region of most of their
+neighbours (4,530 cells), then detailed placement alone. The dense row
+under the extractor regions would empty, but the legalized wire length
+rose from 714,582 to 841,616 um and the largest move to 84 um, since
+the cells had been placed outside; an incremental global placement to
+place them inside first skipped every cell as already placed.
