@@ -106,13 +106,15 @@ export PLACE_DENSITY         = 0.55
 # R17's -24.0 ps, and -571.8 ps when the repair after the tree began
 # (R17 -188.4). The pass therefore keeps its buffering, as in R17.
 #
-# In all three runs the wire length began to grow within 20 iterations
-# of the placer's second reweighting of the nets, at 19.5% overflow,
-# kept buffering or not; in R19's first attempt, with R17's settings,
-# the overflow then stayed at 39% for 1,500 iterations and was stopped.
-# The nets are therefore reweighted once, at 64% overflow, where the
-# placer still has the spreading ahead of it.
-export GLOBAL_PLACEMENT_ARGS = -timing_driven_net_reweight_overflow 64
+# The placer ends at 20% overflow rather than its default 10%. In every
+# run so far the wire length grew suddenly within about 20 iterations of
+# a region finishing its own placement (R17, and in R19's attempts once
+# the west corner region had finished), twice reverted by the placer to
+# a snapshot at 19% and 24% overflow, and twice not, the overflow then
+# staying near 40% for over 1,500 iterations. R17's routed block came
+# from such a snapshot. The nets are reweighted for timing once, at 64%
+# overflow.
+export GLOBAL_PLACEMENT_ARGS = -timing_driven_net_reweight_overflow 64 -overflow 0.2
 export POST_GLOBAL_PLACE_TCL = $(HDS_FLOW)/post_place.tcl
 
 # Scan chains are stitched on the globally placed cells, ahead of the
