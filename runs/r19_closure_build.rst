@@ -5,7 +5,7 @@ R19: second closure build
 R19 is the second build after the first full pass (R15). It ran from a
 clean build folder on a clone of the repository: synthesis and the
 floorplan at commit 66cd8af, placement and every later stage at commit
-f044ef3, whose changes since 66cd8af touch only flow/post_cts.tcl,
+a9029b7, whose changes since 66cd8af touch only flow/post_cts.tcl,
 flow/config.mk (placer settings, read first by global placement) and
 documents. Threads: 12 up to global route, 14 in detailed route.
 
@@ -26,8 +26,8 @@ buffers beside a leaf driver           77 um from its driver: 97.9 ps clock slew
                                        TT on its 25 register pins
 Setup repair to 25 ps of slack         -56.9 ps at global route, -113.1 ps routed      flow/config.mk
                                        at SS
-One timing-driven reweighting of the   the placer diverged after its second            flow/config.mk
-nets, at 64% overflow                  reweighting at 19.5% overflow (below)
+Placer ends at 20% overflow, with one  the placer diverged after a region had          flow/config.mk
+timing-driven reweighting at 64%       finished, twice without a revert (below)
 test_mode given 10 ns in the flow      setup repair after the tree held at -9.7 ps     constraints
 constraints                            on test_mode paths
 Power-ratio check drops real           the timer's dump reader stopped ('stoll')       scripts/check_power_ratios
@@ -65,9 +65,35 @@ Three attempts at the placement went before the build.
    in its tree stage, and GPL_KEEP_OVERFLOW was taken out again
    (commit 85ab0dd).
 
-In R17 and in attempts 2 and 3 the divergence began within 20
-iterations of the second reweighting, kept buffering or not. The build
-therefore reweights the nets once, at 64% overflow (commit f044ef3).
+4. Commit f044ef3, with the nets reweighted once, at 64% overflow: the
+   wire length grew from 0.56 to 5.9 million um within 100 iterations
+   of the west corner region finishing its placement (iteration 1,752),
+   and the overflow stayed near 40% from iteration 1,850 to 3,730, with
+   no revert. It was stopped::
+
+        1752 |   0.0995 |  5.600737e+05 |          |  3.02e-05 | west_corner
+        1770 |   0.3106 |  9.341908e+05 |  +66.09% |  1.21e-05 |
+        1870 |   0.4239 |  5.394923e+06 |  +16.49% |  2.81e-04 |
+        3730 |   0.4348 |  5.898546e+06 |   -0.17% |  2.74e+20 |
+
+So the divergence follows a region finishing, not the reweighting: in
+R17 it began after the extractor regions finished, in attempt 3 after
+the west corner. R17's routed block was placed from the snapshot that
+the placer reverted to at 19% overflow. The build's placer therefore
+stops at 20% overflow (commit a9029b7). A trial with the default
+reweighting and the same target gave the same placement, figure for
+figure, since the second reweighting would have come at 19.5%.
+
+Placement
+---------
+
+The placer converged without a revert, in 618 seconds (R17: 791)::
+
+    [INFO GPL-1016] Region 'extractors_1' placement finished at iteration 1870
+    [INFO GPL-1012] Total routability artificial inflation: 111.71 (+1.06%)
+    [INFO GPL-1013] Total timing-driven delta area: 309.23 (+2.94%)
+    [INFO GPL-1014] Final placement area: 10966.95 (+4.14%)
+         1870 |   0.1989 |  5.645561e+05 |          |  9.01e-06 | extractors_1
 
 Tried on attempt 3's repaired placement and not kept: cells that belong
 to no region (repair buffers) joined the region of most of their
