@@ -102,3 +102,19 @@ under the extractor regions would empty, but the legalized wire length
 rose from 714,582 to 841,616 um and the largest move to 84 um, since
 the cells had been placed outside; an incremental global placement to
 place them inside first skipped every cell as already placed.
+The legalized wire length fell 4.7% below R17's, and with ideal clocks
+and placement parasitics at SS the placed block reads -14.8 ps (TNS
+-0.05 ns) against R17's -24.0 ps (-0.17 ns)::
+
+    R17  legalized HPWL  687945.7 u   average displacement 0.6 u   max 24.8 u
+    R19  legalized HPWL  655713.3 u   average displacement 0.5 u   max 25.0 u
+
+The repair after placement inserted 442 buffers in 234 nets (R19's third
+attempt: 4,890 in 1,384). The dense row along the lower edge of the
+extractor regions, where cells outside every region are legalized, is
+thinner than in R17's placement (drawn by ``make layout-picture`` with
+``PICTURE_DB`` set to R19's 3_place.odb and ``PICTURE_ROUTING=0``).
+
+.. image:: ../doc/images/hds_placed_r19.png
+   :alt: hds placed, run R19
+
