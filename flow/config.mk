@@ -157,6 +157,12 @@ export MAX_ROUTING_LAYER     = M7
 
 export PRE_GLOBAL_ROUTE_TCL  = $(HDS_FLOW)/global_route.tcl
 
+# The repair on global-route parasitics runs in the hook below, whose
+# incremental routes may end with overflow and count it; the flow's own
+# stopped R19 on the first overflow (GRT-0116) with no database written
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(HDS_FLOW)/post_global_route.tcl
+
 # The router runs until it converges or gives up, at its own limit
 export DETAILED_ROUTE_ARGS   = -verbose 1 -drc_report_iter_step 1
 

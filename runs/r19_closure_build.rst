@@ -118,3 +118,68 @@ thinner than in R17's placement (drawn by ``make layout-picture`` with
 .. image:: ../doc/images/hds_placed_r19.png
    :alt: hds placed, run R19
 
+Clock tree and repair after it
+------------------------------
+
+The tree stage took 16.4 minutes with 99 delay buffers (R17 110). Each
+macro got its own branch of two buffers (flow/post_cts.tcl)::
+
+    [INFO FLW-0153] post cts: u_map/g_macro\[0\].u_sram/u_ram clocked by macro_clkdrv_1 and macro_clkbuf_1 (BUFx8_ASAP7_75t_L) at its pin, beside the driver of clkn...
+
+The port registers' groups after flow/port_skew.tcl, from the mean
+arrival at SS with placement parasitics::
+
+    [INFO FLW-0163] port skew: u_ingress/u_gate_input/u_icg now -35.0 to -8.7 ps from the mean
+    [INFO FLW-0163] port skew: u_metadata/u_gate_output/u_icg now -16.7 to 12.0 ps from the mean
+    [INFO FLW-0163] port skew: u_realigner/u_gate_output/u_icg now -22.2 to -12.9 ps from the mean
+    [INFO FLW-0163] port skew: trunk port registers now 5.3 to 60.1 ps from the mean
+    [INFO FLW-0162] port skew: 0 trunk port registers of 21 moved to a net nearby, 0 of them back, 20 kept
+
+The trunk port registers stay late: no net of the ungated tree with a
+driver within 20 um brings one within 25 ps of the mean, since the
+whole trunk below its delay chain is late, so the limit of commit
+c60c173 left all of them in place. The own clock check on the tree
+database (SS, no derates, placement parasitics)::
+
+    clk latency            12766 flip-flops, min 634.6  mean 691.9  max 834.2 ps
+    port registers         min 651.9  mean 676.4  max 707.5 ps, spread 55.6 ps
+
+The setup repair after the tree, now working to 25 ps of slack, began
+at -201.2 ps on 902 endpoints (R17, without the margin: -188.4 ps on
+334) and its table ended at -6.5 ps on 5 endpoints (R17 -9.7 ps). The
+hold repair put in 635 delay cells (R17 459)::
+
+    final |  0 | 417 |  93 | 20 | 35 | +0.1% |  -6.457 | -1184.1 |  -6.5 |  5 | u_realigner/g_entry\[1\].u_gate_entry/u_icg/ENA
+    final |  0 | 635 |   0 | +1.2% | 10.002 | 0.000 | u_realigner/g_entry[6].data[90]$_DFF_P_/SI
+
+Global route: stopped by the flow
+---------------------------------
+
+The first global route ended without overflow after its extra
+iterations (532 seconds), at about R17's usage::
+
+    M2   51.81%   M3   45.46%   M4   51.55%   M5   25.42%   M6   43.57%   M7    4.35%
+    [INFO GRT-0018] Total wirelength: 979654 um
+
+The repair on global-route parasitics then took 2,106 seconds. Setup
+went from -169.7 ps on 507 endpoints to -26.4 ps on 21 (R17: -56.9 ps
+on 26), the worst now the enable of the input gate, which
+flow/port_skew.tcl clocks early. The hold repair found 3,336 endpoints
+(R17 1,763), worst -40.5 ps on the realigner entries' data, and ended at
++5.4 ps, with 1.0% more area. The incremental route of the repaired
+nets then stopped the stage, after 59.6 minutes, and wrote no database::
+
+    [INFO RSZ-0046] Found 3336 endpoints with hold violations.
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+So R19 has no routed block and no sign-off. There was no time in the
+session for a second global route and a detailed route. The repair on
+global-route parasitics now runs in flow/post_global_route.tcl
+(SKIP_INCREMENTAL_REPAIR = 1): each incremental route may end with
+overflow, and the overflow is counted from its report and printed as a
+warning. It was tried on R19's tree database (below).
+
+Not measured in R19: anything after global route, including the effect
+of the M9 grid change on the DRC and the drop, of the macro clock
+branches on clock slew at TT, and of the three dont-use cells on the
+router's violations.
