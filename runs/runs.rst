@@ -42,6 +42,9 @@ R17    c290a53      global route    -56.9     -1.18    +10.0   0         --     
 R17    c290a53      detail route    --        --       --      --        3,458    --           r17_closure_build.rst
 R17    b76602b      sign-off        -113.1    -6.85    -2.9    --        2,915    --           r17_closure_build.rst
 R18    b76602b      bench           --        --       --      --        --       --           r08_mutants.rst
+R19    a9029b7      detail place    -14.8     -0.05    --      --        --       --           r19_closure_build.rst
+R19    a9029b7      clock tree      -6.5      --       +10.0   --        --       --           r19_closure_build.rst
+R19    a9029b7      global route    -26.4     -1.22    +5.4    stopped   --       --           r19_closure_build.rst
 =====  ===========  ==============  ========  =======  ======  ========  =======  ===========  ============================
 
 (m) synthesized area with the 5,969 um2 of macros. R03 was made with
@@ -73,4 +76,11 @@ its router was capped at three iterations on the command line; its
 sign-off ran on the clone at b76602b (bench of R18), and its DRC column
 is the sign-off checker's count. R18 is
 the bench run with the tests for the survivors of the other mutant
-draws, recorded with R08.
+draws, recorded with R08. R19 is the second closure build, on a clone at
+a9029b7 (synthesis and floorplan at 66cd8af, whose later commits change
+only placement-stage and later hooks): its placed row is the own probe
+with ideal clocks and placement parasitics at SS; its clock-tree and
+global-route rows are the flow's repair tables, with the repair working
+to 25 ps of slack; its first global route had no overflow, and the
+incremental route after the repair stopped the stage (GRT-0116), so it
+has no routed block and no sign-off.
