@@ -24,8 +24,18 @@ toward the south edge, where all data pins sit.
 
 ## Targets and results
 
-The block is not signed off. The RTL is frozen at commit 6d59a00. The
-latest build is run R17, the first closure build: a clean build folder on
+The block is not signed off, and release 1.0 has not been built. The RTL
+is frozen at commit 6d59a00. The latest build that reached sign-off is
+run R17, the first closure build, and every measured figure below is
+R17's or older. The build after it, R19, took the flow changes that R17's
+reports called for (the M9 straps at the layer's width limit, a clock
+branch of its own for each macro, three cells left out for their pin
+access, setup repair to 25 ps of slack, and a placer that ends at 20%
+overflow instead of diverging after a region finishes). It placed at
+-14.8 ps (R17 -24.0 ps) and reached -26.4 ps at global route (R17
+-56.9 ps), but its global route was stopped by the flow's incremental
+route after the hold repair (GRT-0116), so it has no routed block; see
+[the R19 record](runs/r19_closure_build.rst). R17 was: a clean build folder on
 a clone of commit ef67d89, with the hooks of c290a53 taken in before its
 clock tree, judged by `signoff run signoff/hds.toml --record` in every mode
 at SS, TT and FF, with the project's own checks beside it. It was not a
@@ -51,7 +61,7 @@ parasitics and 5% OCV.
 | Slew and capacitance | Liberty's and 320 ps | 445 ps at SS (`g_header[3].copy[279]/D`), 100 pins in the report; no capacitance miss | R17 | open |
 | Line rate | 100% of minimum packets | 100% | bench `workload` | met in RTL and gate simulation |
 | First beat in to first beat out | at most 12 cycles | 10 cycles | every bench run | met in RTL and gate simulation |
-| Cells | about 50,000 | 61,872 at synthesis, 73,778 placed (fill and taps aside) | R15 | 24% over at synthesis; 16 extractors is the smallest count allowed |
+| Cells | about 50,000 | 61,872 at synthesis, 73,778 placed (fill and taps aside); 62,657 at synthesis with AO221x1, OAI22x1 and OA33x2 left out | R15; R19 | 24% (R19 25%) over at synthesis; 16 extractors is the smallest count allowed |
 | SLVT share | at most 28% of cells | 0% (LVT only) | R15, `make check-slvt` | met |
 | Outline | about 1.6:1 at 47% starting utilization | core 231.120 x 144.720 um, 1.597:1, 46.87%; die 235.440 x 149.040 um, 35,090.0 um2 | R15 | met |
 | Signal layers | M1 to M7 (M8, M9 for power) | M2 to M7; router capped at three iterations, 3,458 violations left; sign-off's checker 2,915 | R17 | open |
@@ -80,7 +90,12 @@ sized from the full-load current that passes the IR check, the hand-off
 views (`make views`) and the power and IR reports. Open: detailed routing
 to zero violations, and with it DRC and LVS; setup at SS (the map macros'
 read path and the extractors' window loads) and hold at SS and FF by a
-few picoseconds; slew; and the clock checks. The own power-ratio check
+few picoseconds; slew; and the clock checks, where the trunk port
+registers stay late (R19's tree: up to 60 ps after the mean at SS, with
+no nearby net of the tree early enough to move them to). In the flow, the
+placer's divergence once a region has finished is avoided by its 20%
+overflow target but not understood, and R19's global route stopped in
+the incremental route after the hold repair. The own power-ratio check
 passes on R17's final database, which is not signed off. Every open
 item has a row in [signoff/pending](signoff/pending), and the R17 record
 gives the cause found for each and the changes that the next build needs.
