@@ -78,8 +78,9 @@ table access arbitration, each to the accesses whose macro number is its own.
 =========
 
 The targets of the block are listed below with the check that measures each.
-Measured figures are kept in the run table in ``runs/`` and are not repeated
-in this document.
+Measured figures are kept in the run table in ``runs/``. Only the power
+figures of section 7.4 and the drop of section 8.5 are repeated here, each
+with the run that gave it.
 
 ====================================  =======================================  ==============================
 Target                                Limit                                    Checked by
@@ -581,7 +582,7 @@ power left out) over that of ``workload`` at the same corner. Both ratios are
 reported at SS 0.63 V 100 C and at TT 0.70 V 25 C. SS binds, because leakage
 is highest there (SLVT leakage is about six times its TT value) and leakage
 is most of idle power. The TT figure is the one on which the sign-off power
-check runs. Results: see the run table (not yet run).
+check runs. Results: section 7.4.
 
 7.3 IR drop
 -----------
@@ -608,6 +609,44 @@ instead (5.4 mW for each map macro and 4.4 mW for the rule table, section
 8.5), and either way the IR result is an estimate. The block is fed directly
 from bumps, so the whole budget is this level's. Results are in the run
 table.
+
+7.4 Measured power
+------------------
+
+Run R17's final database (the best routed block; it is not signed off), with
+its extracted parasitics, and the activity of each bench run over its own
+window, from ``make power-report`` (record: runs/r17_power.rst). Clock,
+sequential and combinational are internal plus switching power of the
+timer's groups; leakage is that of all three. The macros' power comes from
+the fakeram views, which exist at 0.7 V 25 C only and are used at both
+corners, so it is an estimate and is left out of the ratios.
+
+===========  =======  ==========  =============  =======  =======  =======  ================
+SS 0.63 V    clock    sequential  combinational  leakage  cells    ratio    macros
+100 C, mW                                                                   (estimate)
+===========  =======  ==========  =============  =======  =======  =======  ================
+idle         1.082    0.331       0.000          1.179    2.593    7.3%     30.224
+quarter      2.358    2.684       3.707          0.960    9.708    27.2%    30.237
+workload     6.801    11.029      17.010         0.912    35.753   100%     30.317
+===========  =======  ==========  =============  =======  =======  =======  ================
+
+===========  =======  ==========  =============  =======  =======  =======  ================
+TT 0.70 V    clock    sequential  combinational  leakage  cells    ratio    macros
+25 C, mW                                                                    (estimate)
+===========  =======  ==========  =============  =======  =======  =======  ================
+idle         1.329    0.399       0.000          0.119    1.847    4.3%     30.224
+quarter      2.907    3.285       4.540          0.096    10.827   25.3%    30.237
+workload     8.407    13.500      20.801         0.092    42.799   100%     30.317
+===========  =======  ==========  =============  =======  =======  =======  ================
+
+Both ratios meet their budgets (15% and 40%) at both corners. The activity
+behind them: at idle no clock gate opens and no macro is enabled; in the
+``quarter`` run the datapath gate is open 62.1% of the cycles, the input
+gate 23.8%, the extractors' unit gates 14.4% on average and the macros are
+enabled 4.8% of the cycles; in ``workload`` 99.2%, 97.9%, 74.9% and 33.4%.
+Signal nets toggle 0.0463 times a cycle on average in ``quarter`` and 0.2055
+in ``workload`` (none at idle). The duty of every gate group is in the run
+record.
 
 8 Floorplan
 ===========

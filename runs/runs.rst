@@ -41,6 +41,7 @@ R17    c290a53      clock tree      -9.7      -0.03    --      --        --     
 R17    c290a53      global route    -56.9     -1.18    +10.0   0         --       --           r17_closure_build.rst
 R17    c290a53      detail route    --        --       --      --        3,458    --           r17_closure_build.rst
 R17    b76602b      sign-off        -113.1    -6.85    -2.9    --        2,915    --           r17_closure_build.rst
+R17    f450488      power           --        --       --      --        --       --           r17_power.rst
 R18    b76602b      bench           --        --       --      --        --       --           r08_mutants.rst
 R19    a9029b7      detail place    -14.8     -0.05    --      --        --       --           r19_closure_build.rst
 R19    a9029b7      clock tree      -6.5      --       +10.0   --        --       --           r19_closure_build.rst
