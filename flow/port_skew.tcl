@@ -377,6 +377,113 @@ if {$undone > 0} {
 }
 utl::info FLW 162 "port skew: $moved trunk port registers of [llength $::hds_trunk_registers] moved to a net nearby, $undone of them back, $kept kept"
 
+# ======================================================================
+# Trunk delay chain
+# ======================================================================
+
+# The tree builder balances the ungated trunk against the gated branches
+# with a chain of single-load delay buffers between the clock port and
+# the trunk. In R19's tree the whole trunk sat late, its port registers
+# 5.3 to 60.1 ps after the mean at SS, and no net of the tree near them
+# was early enough to move one to. Buffers of the chain are taken out,
+# nearest the trunk first (the loads of each go to its input net), as
+# long as each one brings the trunk port register furthest from the
+# mean nearer to it; the one that does not is put back. On R19's placed
+# database one buffer took the trunk port registers to -18.1 to 36.7 ps,
+# and a second to -41.4 to 13.4 ps.
+proc hds_trunk_chain {registers} {
+    # Chain buffers on the path from the first trunk port register up
+    # to the clock port, nearest the port first
+    set net [[[lindex $registers 0 0] findITerm CLK] getNet]
+    set chain {}
+    while {1} {
+        set driver [hds_driver $net]
+        if {$driver eq ""} {
+            break
+        }
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            break
+        }
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        set input [[$inst findITerm A] getNet]
+        if {[string match delaybuf_* [$inst getName]] && $loads == 1} {
+            set chain [linsert $chain 0 $inst]
+        }
+        set net $input
+    }
+    return $chain
+}
+
+proc hds_bypass {block inst} {
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    [$inst findITerm A] disconnect
+    [$inst findITerm Y] disconnect
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    return [list $input $loads]
+}
+
+set mean [hds_clock_mean]
+lassign [hds_group_offset $::hds_trunk_registers $mean] offset least most
+set chain [hds_trunk_chain $::hds_trunk_registers]
+set removed 0
+utl::info FLW 166 [format "port skew: trunk delay chain of %d buffers, trunk port registers %.1f to %.1f ps from the mean (mean %.1f)" \
+    [llength $chain] $least $most $offset]
+set worst [expr {max(abs($least), abs($most))}]
+while {[llength $chain] > 1} {
+    set inst   [lindex $chain end]
+    set master [$inst getMaster]
+    lassign [$inst getLocation] x y
+    set name   [$inst getName]
+    lassign [hds_bypass $block $inst] input loads
+    estimate_parasitics -placement
+    set mean_now [hds_clock_mean]
+    lassign [hds_group_offset $::hds_trunk_registers $mean_now] offset_now least_now most_now
+    set worst_now [expr {max(abs($least_now), abs($most_now))}]
+    if {$worst_now >= $worst} {
+        # Put the buffer back as it was
+        set buffer [odb::dbInst_create $block $master $name]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set output [odb::dbNet_create $block "${name}_out"]
+        $output setSigType CLOCK
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        [$buffer findITerm A] connect $input
+        [$buffer findITerm Y] connect $output
+        global_connect
+        estimate_parasitics -placement
+        utl::info FLW 167 [format "port skew: taking out %s would leave the trunk port registers at %.1f to %.1f ps, put back" \
+            $name $least_now $most_now]
+        break
+    }
+    set chain [lrange $chain 0 end-1]
+    incr removed
+    set worst $worst_now
+    utl::info FLW 168 [format "port skew: %s taken out of the trunk delay chain, trunk port registers %.1f to %.1f ps from the mean" \
+        $name $least_now $most_now]
+}
+utl::info FLW 169 "port skew: $removed buffers taken out of the trunk delay chain"
+
 set mean [hds_clock_mean]
 dict for {gate_name registers} $::hds_port_groups {
     lassign [hds_group_offset $registers $mean] offset least most
