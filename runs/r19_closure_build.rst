@@ -183,3 +183,28 @@ Not measured in R19: anything after global route, including the effect
 of the M9 grid change on the DRC and the drop, of the macro clock
 branches on clock slew at TT, and of the three dont-use cells on the
 router's violations.
+
+Trials on R19's databases after the build
+-----------------------------------------
+
+Trunk delay chain (commit 6ea7abd, reverted in 19bf9e2). flow/port_skew.tcl
+took buffers out of the tree builder's delay chain above the ungated
+trunk while the trunk port registers came nearer the mean. Run as a tree
+stage of its own on R19's placed database, with 4 threads::
+
+    [INFO FLW-0166] port skew: trunk delay chain of 16 buffers, trunk port registers 5.3 to 60.1 ps from the mean (mean 48.3)
+    [INFO FLW-0168] port skew: delaybuf_97_clk taken out of the trunk delay chain, trunk port registers -18.1 to 36.7 ps from the mean
+    [INFO FLW-0168] port skew: delaybuf_96_clk taken out of the trunk delay chain, trunk port registers -41.4 to 13.4 ps from the mean
+
+The setup repair after it began at -153.6 ps on 503 endpoints (R19
+-201.2 ps on 902) and its table ended at +11.8 ps (R19 -6.5 ps); the
+hold repair put in 883 delay cells (R19 635). But the own clock check on
+that repaired database read the port registers from 610.8 to 702.6 ps
+against a mean of 690.7 ps, a spread of 91.8 ps (R19 55.6 ps). The
+arrivals that port_skew.tcl reads move by 30 to 40 ps in the repair
+that follows it in the same stage: in R19, 20 trunk port registers were
+more than 30 ps from the mean when it ran, and on the repaired tree
+database none is more than 17 ps away. Port-register moves are
+therefore judged on figures that the rest of the stage changes. The
+trim was reverted; measuring the port registers again after the repair
+and detailed placement, and moving them there, is the next change.
