@@ -204,7 +204,8 @@ against a mean of 690.7 ps, a spread of 91.8 ps (R19 55.6 ps). The
 arrivals that port_skew.tcl reads move by 30 to 40 ps in the repair
 that follows it in the same stage: in R19, 20 trunk port registers were
 more than 30 ps from the mean when it ran, and on the repaired tree
-database none is more than 17 ps away. Port-register moves are
+database, read again by the same script, one was (it moved that one)
+and the rest lay within -2.1 to 16.4 ps. Port-register moves are
 therefore judged on figures that the rest of the stage changes. The
 trim was reverted; measuring the port registers again after the repair
 and detailed placement, and moving them there, is the next change.
