@@ -8,49 +8,51 @@
 # the hold repair found 3,336 endpoints at global-route parasitics (R17
 # 1,763), and the incremental route after it stopped the build with
 # GRT-0116 after an hour, leaving no database to look at. The same
-# repair runs here, each incremental route allowed to end with overflow,
-# and the overflow is counted from its report. The detailed router is
-# to start only with none: a count above zero is a warning in the log
-# and a line in the run record.
+# repair runs here; a congested route is reported, its database is kept,
+# and the stage then fails, since the detailed router is to start only
+# from a global route without overflow.
 
 set_dont_use $::env(DONT_USE_CELLS)
 
-# The router writes its congestion report only when it ends with
-# overflow (R19's first global route, with none, wrote no file), so a
-# report that is absent after a round counts as none.
-proc hds_grt_overflow {report} {
-    if {![file exists $report]} {
-        return 0
-    }
-    set file [open $report]
-    set count [regexp -all -line {^violation type} [read $file]]
-    close $file
-    return $count
-}
-
+# An incremental route that ends with overflow only warns (GRT-0115)
+# with -allow_congestion, and writes no congestion report: tried on R19's
+# tree database, the repair's route warned and no report was written.
+# Each round's route therefore runs without it, and its GRT-0116 error is
+# caught and counted. Any other error stops the stage.
 proc hds_incremental_round {label body} {
     global_route -start_incremental
     uplevel 1 $body
     detailed_placement
     set report [file join $::env(REPORTS_DIR) congestion_post_$label.rpt]
-    file delete -force $report
-    global_route -end_incremental -allow_congestion -congestion_report_file $report
-    set overflow [hds_grt_overflow $report]
-    if {$overflow > 0} {
-        utl::warn FLW 196 "global route after $label: $overflow congested edges in [file tail $report]"
+    set congested [catch {global_route -end_incremental -congestion_report_file $report} message]
+    if {$congested && ![string match *GRT-0116* $message]} {
+        error $message
+    }
+    if {$congested} {
+        utl::warn FLW 196 "global route after $label ended with congestion (GRT-0116)"
     } else {
         utl::info FLW 197 "global route after $label: no overflow"
     }
     estimate_parasitics -global_routing
-    return $overflow
+    return $congested
 }
 
 estimate_parasitics -global_routing
-hds_incremental_round repair_design {
+set congested_design [hds_incremental_round repair_design {
     repair_design_helper
-}
-set ::hds_grt_overflow [hds_incremental_round repair_timing {
+}]
+set congested_timing [hds_incremental_round repair_timing {
     repair_timing_helper
 }]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# A congested global route does not go on to the detailed router: the
+# database is kept for the congestion map, and the stage fails, unless
+# HDS_GRT_CONGESTION is allow
+if {$congested_design || $congested_timing} {
+    write_db [file join $::env(RESULTS_DIR) 5_1_grt-congested.odb]
+    if {![info exists ::env(HDS_GRT_CONGESTION)] || $::env(HDS_GRT_CONGESTION) ne "allow"} {
+        utl::error FLW 198 "global route: the repaired design ends with congestion; database kept as 5_1_grt-congested.odb"
+    }
+}

@@ -209,3 +209,31 @@ and the rest lay within -2.1 to 16.4 ps. Port-register moves are
 therefore judged on figures that the rest of the stage changes. The
 trim was reverted; measuring the port registers again after the repair
 and detailed placement, and moving them there, is the next change.
+
+Repair after global route in a hook (flow/post_global_route.tcl). Run as
+a global-route stage of its own on R19's tree database, with 6 threads,
+in 59.8 minutes: the same repair as the flow's (394 buffers for slew,
+setup to -26.4 ps in its table, hold on 3,336 endpoints), then the
+incremental route with -allow_congestion. That route warned of
+congestion and, unlike the first global route, wrote no congestion
+report, so the hook's count from the report read zero::
+
+    [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+    [INFO FLW-0197] global route after repair_timing: no overflow
+    worst slack max -112.7
+    worst slack min -4.3
+
+The count was wrong, and the hook now runs each incremental route
+without -allow_congestion, catches its GRT-0116 and counts that; on a
+congested route it writes 5_1_grt-congested.odb and stops the stage
+unless HDS_GRT_CONGESTION is allow. That version ran only against
+stand-in commands (congested, clean and other-error cases), not in a
+build. After the congested incremental route, setup at global-route
+parasitics reads -112.7 ps against the repair's -26.4 ps: the rerouted
+nets detour. Where the congestion sits was not read. The hold repair's
+buffers (1.0% of the area, on 3,336 endpoints, twice R17's) are the
+change between the route that had no overflow and the one that had;
+cutting the hold work at global route, or its cause (the difference in
+clock arrival between placement and global-route parasitics on the
+realigner entries, -40.5 ps of hold at global route after +10 ps at the
+tree), is the next change.
