@@ -162,6 +162,26 @@ repair_timing_helper -setup
 # HB4xp67 gives 28.5 ps at FF for 1.4 times the area, so the delay cells
 # are freed for this repair only. It keeps 50 ps of setup slack at SS
 # for the wire that routing adds.
+#
+# The repair reads global-route parasitics. On R19's tree the clock
+# arrived 45.1 ps later at the flip-flops on average after global route
+# than the placement estimate of this stage said (M5 wire), and not
+# evenly: 49.7 ps in the realigner, 19.5 ps in the ingress unit. The
+# hold slack from the ingress registers into the realigner entries,
+# one inverter apart, went from +13.7 ps here to -31.4 ps, and the
+# global-route stage found 3,336 endpoints under its margin where this
+# stage had repaired them all; the incremental route after that repair
+# ended with overflow. A global route here gives the repair the clock
+# arrivals that the router will see, and the global-route stage then
+# routes the hold cells from scratch with its overflow iterations. The
+# route here is only an estimate: it may end with overflow.
+detailed_placement
+source [file join [file dirname [info script]] global_route.tcl]
+global_route -congestion_iterations 30 -allow_congestion
+estimate_parasitics -global_routing
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+
 set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(HDS_HOLD_SETUP_MARGIN) -verbose

@@ -41,8 +41,16 @@ estimate_parasitics -global_routing
 set congested_design [hds_incremental_round repair_design {
     repair_design_helper
 }]
+# Setup first, then hold with the HB delay cells freed, as after the
+# tree: the flow's own hold repair uses BUFx2 only, about 11 ps a cell at
+# FF against 28.5 for HB4xp67, so it needs more cells in the same rows.
+# The hold repair keeps the setup slack that the setup repair aims at.
 set congested_timing [hds_incremental_round repair_timing {
-    repair_timing_helper
+    repair_timing_helper -setup
+    set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+    set_dont_use $hold_cells
 }]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
