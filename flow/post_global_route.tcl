@@ -7,10 +7,10 @@
 # incremental global route that stops the flow on any overflow. In R19
 # the hold repair found 3,336 endpoints at global-route parasitics (R17
 # 1,763), and the incremental route after it stopped the build with
-# GRT-0116 after an hour, leaving no database to look at. The same
-# repair runs here; a congested route is reported, its database is kept,
-# and the stage then fails, since the detailed router is to start only
-# from a global route without overflow.
+# GRT-0116 after an hour, leaving no database to look at. The repair
+# runs here instead (design, then setup, then hold); a congested route is
+# reported, its database is kept, and the stage then fails, since the
+# detailed router is to start only from a global route without overflow.
 
 set_dont_use $::env(DONT_USE_CELLS)
 
