@@ -163,8 +163,13 @@ export PRE_GLOBAL_ROUTE_TCL  = $(HDS_FLOW)/global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(HDS_FLOW)/post_global_route.tcl
 
-# The router runs until it converges or gives up, at its own limit
-export DETAILED_ROUTE_ARGS   = -verbose 1 -drc_report_iter_step 1
+# The router stops after its third iteration (iteration 2), so that a
+# build from a clean checkout reaches sign-off within one working day:
+# R17's three iterations took 145 minutes on 12 to 14 threads and left
+# 3,458 violations, and the runs before it spent 36 to 62 minutes on
+# the first iteration alone. What the router leaves is a listed miss of
+# the routing row; the routing fixes go in ahead of it, not after it.
+export DETAILED_ROUTE_ARGS   = -droute_end_iter 2 -verbose 1 -drc_report_iter_step 1
 
 # The repair of the routed block runs on a clean route, or on any route
 # with HDS_ECO = force, and its router makes one iteration
