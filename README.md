@@ -147,9 +147,9 @@ The test command is `make ci`, which `.ci/run` calls. It runs, in order:
 `make signoff` rebuilds the block from a clean checkout to GDS, runs
 `signoff run signoff/hds.toml` (every check, all four modes at SS, TT and
 FF), and then the project's own checks, and prints their verdicts. With `SIGNOFF_RUN_ARGS=--record` the
-sign-off run also renews `runs/signoff.csv`. The flow runs the detailed
-router until it converges or stops at its own limit (a build may cap it on
-the command line, as R17 did), and the fill step's hook (`flow/eco.tcl`)
+sign-off run also renews `runs/signoff.csv`. The flow stops the detailed
+router after its third iteration (flow/config.mk gives the reason; what it
+leaves is a listed routing miss), and the fill step's hook (`flow/eco.tcl`)
 repairs slew, setup and hold on the routed block only when the router has
 left no violation, or when `HDS_ECO=force` is given. The project's own
 checks are:
