@@ -157,6 +157,15 @@ export MAX_ROUTING_LAYER     = M7
 
 export PRE_GLOBAL_ROUTE_TCL  = $(HDS_FLOW)/global_route.tcl
 
+# The router's overflow iterations, 60 against the platform's 30. With
+# the hold cells placed after the tree, the first route of R20 still had
+# three to six one-track overflows in the realigner and metadata rows
+# from its 10th to its 25th iteration. The route stops at the first
+# iteration without overflow, so the limit costs nothing where it is
+# not needed. The global route inside the tree stage keeps 30: it is an
+# estimate and may end with overflow.
+export GLOBAL_ROUTE_ARGS     = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
+
 # The repair on global-route parasitics runs in the hook below, whose
 # incremental routes may end with overflow and count it; the flow's own
 # stopped R19 on the first overflow (GRT-0116) with no database written
