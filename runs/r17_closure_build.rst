@@ -64,10 +64,17 @@ Clock tree and hold repair
 After the tree and its repair              R15           R17
 =========================================  ============  ============
 Hold misses before the hold repair         2,212         2,060
-Hold cells inserted                        3,479 BUFx2   459
+Hold cells in the tree database (a)        5,268 BUFx2   1,864 HB4xp67
 Area added by the hold repair              +2.3%         +1.2%
 Setup WNS, flow constraints (ps)           -68.9         -9.7
 =========================================  ============  ============
+
+(a) Counted in the tree databases after R19. This row first gave the
+repair's own message (``RSZ-0032 Inserted 3479 hold buffers`` in R15,
+459 in R17), which counts fewer cells than the repair leaves: R17's tree
+database holds 1,864 HB4xp67 cells. R15 used BUFx2 for hold, like other
+repairs, so its figure is the growth in BUFx2 from the placed to the
+tree database, all repairs of the stage together.
 
 The repair after global route then found 1,763 hold misses (R15 2,593)
 and inserted 309 buffers (R15 375)::

@@ -147,7 +147,9 @@ database (SS, no derates, placement parasitics)::
 The setup repair after the tree, now working to 25 ps of slack, began
 at -201.2 ps on 902 endpoints (R17, without the margin: -188.4 ps on
 334) and its table ended at -6.5 ps on 5 endpoints (R17 -9.7 ps). The
-hold repair put in 635 delay cells (R17 459)::
+hold repair put in 1,957 delay cells (R17 1,864), counted in the tree
+databases; the repair's own message and the final line of its table
+say 635 (R17 459), fewer than it leaves::
 
     final |  0 | 417 |  93 | 20 | 35 | +0.1% |  -6.457 | -1184.1 |  -6.5 |  5 | u_realigner/g_entry\[1\].u_gate_entry/u_icg/ENA
     final |  0 | 635 |   0 | +1.2% | 10.002 | 0.000 | u_realigner/g_entry[6].data[90]$_DFF_P_/SI
@@ -198,7 +200,7 @@ stage of its own on R19's placed database, with 4 threads::
 
 The setup repair after it began at -153.6 ps on 503 endpoints (R19
 -201.2 ps on 902) and its table ended at +11.8 ps (R19 -6.5 ps); the
-hold repair put in 883 delay cells (R19 635). But the own clock check on
+hold repair left 1,907 delay cells in the tree database (R19 1,957). But the own clock check on
 that repaired database read the port registers from 610.8 to 702.6 ps
 against a mean of 690.7 ps, a spread of 91.8 ps (R19 55.6 ps). The
 arrivals that port_skew.tcl reads move by 30 to 40 ps in the repair

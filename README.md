@@ -42,8 +42,8 @@ at SS, TT and FF, with the project's own checks beside it. It was not a
 `make signoff` from a clean checkout, and its router was capped at three
 iterations on the command line to fit the working session, so routing,
 DRC and LVS stay open. Against R15 (the first full pass, `make signoff`
-on a clean checkout of 2d60971) it took the hold cells after the tree
-from 3,479 to 459, setup at SS from -221.0 to -113.1 ps and at TT from
+on a clean checkout of 2d60971) it replaced the hold buffers after the tree by delay cells (1,864 HB4xp67 in
+R17's tree database; R15's held 5,268 more BUFx2 than its placed one), setup at SS from -221.0 to -113.1 ps and at TT from
 -11.5 to +111.3 ps, the router's violations from 4,223 to 3,458, and the
 static IR drop from 4.27% to 1.97%, which now passes. The table gives
 each target of the specification against the latest measured figure and
