@@ -46,6 +46,9 @@ R18    b76602b      bench           --        --       --      --        --     
 R19    a9029b7      detail place    -14.8     -0.05    --      --        --       --           r19_closure_build.rst
 R19    a9029b7      clock tree      -6.5      --       +10.0   --        --       --           r19_closure_build.rst
 R19    a9029b7      global route    -26.4     -1.22    +5.4    stopped   --       --           r19_closure_build.rst
+R20    bdb3bac      clock tree      -6.5      --       -39.9   --        --       --           r20_closure_build.rst
+R20    bdb3bac      global route    -77.2     -1.29    -40.3   0         --       --           r20_closure_build.rst
+R20    f85d230      detail route    --        --       --      --        4,708    --           r20_closure_build.rst
 =====  ===========  ==============  ========  =======  ======  ========  =======  ===========  ============================
 
 (m) synthesized area with the 5,969 um2 of macros. R03 was made with
@@ -84,4 +87,12 @@ with ideal clocks and placement parasitics at SS; its clock-tree and
 global-route rows are the flow's repair tables, with the repair working
 to 25 ps of slack; its first global route had no overflow, and the
 incremental route after the repair stopped the stage (GRT-0116), so it
-has no routed block and no sign-off.
+has no routed block and no sign-off. R20 is the third
+closure build, on a clone: placement from R19 (the same inputs, which a
+clean build reproduced), the clock tree and global route at bdb3bac and
+the detailed route at f85d230; its clock-tree and global-route rows are
+the flow's repair tables (hold on global-route parasitics in both), and
+its detail-route row is the router's count after its second iteration
+(33,805 after the first). The machine running it was shut down in the
+router's third iteration, and its build folder was lost, so it has no
+routed block and no sign-off.
