@@ -49,6 +49,7 @@ R19    a9029b7      global route    -26.4     -1.22    +5.4    stopped   --     
 R20    bdb3bac      clock tree      -6.5      --       -39.9   --        --       --           r20_closure_build.rst
 R20    bdb3bac      global route    -77.2     -1.29    -40.3   0         --       --           r20_closure_build.rst
 R20    f85d230      detail route    --        --       --      --        4,708    --           r20_closure_build.rst
+R21    e63e2c8      sign-off        -81.8     -5.36    -27.3   --        3,431    11,013       r21_release_build.rst
 =====  ===========  ==============  ========  =======  ======  ========  =======  ===========  ============================
 
 (m) synthesized area with the 5,969 um2 of macros. R03 was made with
@@ -95,4 +96,7 @@ the flow's repair tables (hold on global-route parasitics in both), and
 its detail-route row is the router's count after its second iteration
 (33,805 after the first). The machine running it was shut down in the
 router's third iteration, and its build folder was lost, so it has no
-routed block and no sign-off.
+routed block and no sign-off. R21 is the release build
+1.0, ``make signoff`` on a clean clone of e63e2c8; its row gives
+sign-off's figures with extracted parasitics and the router's count
+after its third iteration.

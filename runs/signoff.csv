@@ -3,16 +3,16 @@ hds,bench_latency_cycles,10
 hds,bench_line_rate_pct,100
 hds,bench_window_end_ns,2614.8
 hds,bench_window_start_ns,1217
-hds,cell_area_um2,10919.2
+hds,cell_area_um2,11012.8
 hds,core_area_um2,33447.7
 hds,die_area_um2,35090
-hds,excepted_endpoints,4136
+hds,excepted_endpoints,4128
 hds,exceptions,21
-hds,hold_slack_ns,-0.005589
+hds,hold_slack_ns,-0.032729
 hds,max_delays_ns,10.833
 hds,period_ns,0.833
-hds,power_mw,71.2968
-hds,setup_slack_ns,-0.221033
-hds,synth_cells,61872
-hds,timed_endpoints,110657
-hds,wire_length_um,858591
+hds,power_mw,71.1256
+hds,setup_slack_ns,-0.081765
+hds,synth_cells,62648
+hds,timed_endpoints,110653
+hds,wire_length_um,844647

@@ -13,62 +13,52 @@ TAP are part of the block. It is one flat level in ASAP7, clocked at
 1.2 GHz, with about 62,000 standard cells at synthesis and nine fakeram
 macros.
 
-![hds routed, run R17](doc/images/hds_routed.png)
+![hds routed, run R21](doc/images/hds_routed.png)
 
-The picture shows the routed block of run R17, drawn by `make
-layout-picture` from its final database without fill, taps and the supply
-mesh: the eight map macros as four facing pairs along the north edge with
-the rule table at the east end, the four extractor groups under them, the
-AHB, register, TAP and BIST logic in the west corner, and the datapath
+The picture shows the routed block of run R21, the release build, drawn by
+`make layout-picture` from its final database without fill, taps and the
+supply mesh: the eight map macros as four facing pairs along the north edge
+with the rule table at the east end, the four extractor groups under them,
+the AHB, register, TAP and BIST logic in the west corner, and the datapath
 toward the south edge, where all data pins sit.
 
 ## Targets and results
 
-The block is not signed off, and release 1.0 has not been built. The RTL
-is frozen at commit 6d59a00. The latest build that reached sign-off is
-run R17, the first closure build, and every measured figure below is
-R17's or older. The build after it, R19, took the flow changes that R17's
-reports called for (the M9 straps at the layer's width limit, a clock
-branch of its own for each macro, three cells left out for their pin
-access, setup repair to 25 ps of slack, and a placer that ends at 20%
-overflow instead of diverging after a region finishes). It placed at
--14.8 ps (R17 -24.0 ps) and reached -26.4 ps at global route (R17
--56.9 ps), but its global route was stopped by the flow's incremental
-route after the hold repair (GRT-0116), so it has no routed block; see
-[the R19 record](runs/r19_closure_build.rst). R17 was: a clean build folder on
-a clone of commit ef67d89, with the hooks of c290a53 taken in before its
-clock tree, judged by `signoff run signoff/hds.toml --record` in every mode
-at SS, TT and FF, with the project's own checks beside it. It was not a
-`make signoff` from a clean checkout, and its router was capped at three
-iterations on the command line to fit the working session, so routing,
-DRC and LVS stay open. Against R15 (the first full pass, `make signoff`
-on a clean checkout of 2d60971) it replaced the hold buffers after the tree by delay cells (1,864 HB4xp67 in
-R17's tree database; R15's held 5,268 more BUFx2 than its placed one), setup at SS from -221.0 to -113.1 ps and at TT from
--11.5 to +111.3 ps, the router's violations from 4,223 to 3,458, and the
-static IR drop from 4.27% to 1.97%, which now passes. The table gives
-each target of the specification against the latest measured figure and
-the run that gave it. Timing figures come from sign-off with extracted
-parasitics and 5% OCV.
+**Release 1.0 is not signed off.** Release 1.0 is run R21: `make signoff
+FLOW_THREADS=14 SIGNOFF_RUN_ARGS=--record` on a clean checkout of commit
+e63e2c8, synthesis to GDS and `signoff run signoff/hds.toml --record` in
+every mode at SS, TT and FF, with the project's own checks beside it. Its
+verdict is SIGNOFF FAIL: 21 checks passed, `ir` failed (it had no pending
+row, having passed in R17; the row is now written), and routing, DRC, LVS,
+slack, clocks and electrical are open. Every own check passed. The RTL is
+frozen at commit 6d59a00. The open items, each with its best figure and
+cause, are the rows of [signoff/pending](signoff/pending) and the table
+below; [the R21 record](runs/r21_release_build.rst) holds the report
+excerpts, and [the R20 record](runs/r20_closure_build.rst) the cause of
+the worst setup path (a copy of the table clock gate that the tree builder
+placed far from its enable logic, clocked 263 ps before the launch
+register). The figures below are R21's unless a row names another run.
+Timing figures come from sign-off with extracted parasitics and 5% OCV.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup in func at SS | 1.2 GHz (833 ps), 5% OCV, 25 ps uncertainty | WNS -113.1 ps (map macro read data to `u_map/map_rdata`) | R17 | open |
-| Setup at TT and FF | 833 ps | TT +111.3 ps, FF +184.3 ps | R17 | met |
-| Hold | 8 ps uncertainty | SS -2.9 ps (`scan_in[9]` to a realigner entry), TT +4.0 ps, FF -0.1 ps | R17 | open at SS and FF |
-| Shift, capture, mbist modes | 100 MHz shift, 1.2 GHz capture | shift setup +4,612.6 ps; hold as func; capture and mbist as func | R17 | open (hold) |
-| Port registers | within 5% of the period (41.7 ps) of the mean clock arrival | 16 of 1,596 over at SS, 73.5 ps (`u_ingress/s1_cut`); 4 over at TT and FF | R17 | open |
-| Clock tree | built by script, macros on the register tree, clock slew 60 ps | clock slew 97.9 ps on 25 pins at TT; insertion delay 681 ps mean at SS | R17 | open |
-| Slew and capacitance | Liberty's and 320 ps | 445 ps at SS (`g_header[3].copy[279]/D`), 100 pins in the report; no capacitance miss | R17 | open |
+| Core clock, setup in func at SS | 1.2 GHz (833 ps), 5% OCV, 25 ps uncertainty | WNS -81.8 ps, 235 endpoints, TNS -5.36 ns (`u_strip/rule_busy` to a table clock-gate copy's enable) | R21 | open |
+| Setup at TT and FF | 833 ps | passes at TT and FF in every mode (R21, figures not read); R17: TT +111.3 ps, FF +184.3 ps | R21 | met |
+| Hold | 8 ps uncertainty | SS -27.3 ps, TT -30.8 ps, FF -32.7 ps (2, 2 and 13 endpoints; a map descriptor register to an extractor's scan input) | R21 | open |
+| Shift, capture, mbist modes | 100 MHz shift, 1.2 GHz capture | shift setup passes at every corner; hold as func; capture and mbist setup as func | R21 | open |
+| Port registers | within 5% of the period (41.7 ps) of the mean clock arrival | 461 of 1,594 over at SS, 89.1 ps (`u_ingress/s1_valid`); 63 over at TT, 4 at FF | R21 | open |
+| Clock tree | built by script, macros on the register tree, clock slew 60 ps | clock slew 70.7 ps on 2 pins at TT; insertion delay 692 ps mean at SS (`make check-clocks`) | R21 | open |
+| Slew and capacitance | Liberty's and 320 ps | 459 ps at SS (`g_header[3].copy[194]/D`), 147 pins; no capacitance miss | R21 | open |
 | Line rate | 100% of minimum packets | 100% | bench `workload` | met in RTL and gate simulation |
 | First beat in to first beat out | at most 12 cycles | 10 cycles | every bench run | met in RTL and gate simulation |
 | Cells | about 50,000 | 61,872 at synthesis, 73,778 placed (fill and taps aside); 62,657 at synthesis with AO221x1, OAI22x1 and OA33x2 left out | R15; R19 | 24% (R19 25%) over at synthesis; 16 extractors is the smallest count allowed |
 | SLVT share | at most 28% of cells | 0% (LVT only) | R15, `make check-slvt` | met |
 | Outline | about 1.6:1 at 47% starting utilization | core 231.120 x 144.720 um, 1.597:1, 46.87%; die 235.440 x 149.040 um, 35,090.0 um2 | R15 | met |
-| Signal layers | M1 to M7 (M8, M9 for power) | M2 to M7; router capped at three iterations, 3,458 violations left; sign-off's checker 2,915 | R17 | open |
-| DRC and LVS | no class of error beyond a stock block's | 8 rules beyond a stock block's (7 at router violations, M9.W.5 on the 5.0 um M9 straps); 121 shorts in the GDS | R17 | open |
-| Static IR drop | 3% at 1.25x full load (2.4% at full load) | VDD 1.63%, VSS 1.97% (macro power an estimate) | R17 | met |
-| Idle power | at most 15% of full load, at SS 100 C and TT | 7.3% at SS, 4.3% at TT | R17, `make check-power` at cdc279a | met on R17 (not signed off) |
-| Quarter-load power | at most 40% of full load, at SS 100 C and TT | 27.2% at SS, 25.3% at TT | R17, `make check-power` at cdc279a | met on R17 (not signed off) |
+| Signal layers | M1 to M7 (M8, M9 for power) | M2 to M7; router capped at three iterations, 3,431 violations left | R21 | open |
+| DRC and LVS | no class of error beyond a stock block's | 6 rules beyond a stock block's, all at router violations (M9.W.5 gone); 124 shorts in the GDS | R21 | open |
+| Static IR drop | 3% at 1.25x full load (2.4% at full load) | VDD 2.18%, VSS 3.19% at per-macro clock buffers by the north edge (macro power an estimate) | R21 | open (R17: 1.97%, met) |
+| Idle power | at most 15% of full load, at SS 100 C and TT | 7.6% at SS, 4.6% at TT | R21, `make check-power` | met on R21 (not signed off) |
+| Quarter-load power | at most 40% of full load, at SS 100 C and TT | 27.4% at SS, 25.5% at TT | R21, `make check-power` | met on R21 (not signed off) |
 | Logic checks | equivalence, RTL match, structure, crossings, gate simulation | all pass on the final netlist | R15 | met |
 | Scan | 16 chains, shift through every chain | 16 chains, 18,486 bits shifted with no error | R15, `make check-scanshift` | met |
 | Four-state reset | no control output unknown after reset | 11 outputs known in 600 samples | `make check-fourstate` | met in RTL simulation |
@@ -85,22 +75,20 @@ router's violations by tile, the sign-off slack and the drop map.
 Closed: the specification and interface documents, the review table, the
 reference model, the frozen RTL and the frozen outline, the bench with its
 mutant and coverage scores on three draws, constraints for the four modes,
-scan stitching and shift, the clock trees, global routing, a power grid
-sized from the full-load current that passes the IR check, the hand-off
-views (`make views`) and the power and IR reports. Open: detailed routing
-to zero violations, and with it DRC and LVS; setup at SS (the map macros'
-read path and the extractors' window loads) and hold at SS and FF by a
-few picoseconds; slew; and the clock checks, where the trunk port
-registers stay late (R19's tree: up to 60 ps after the mean at SS, with
-no nearby net of the tree early enough to move them to). In the flow, the
-placer's divergence once a region has finished is avoided by its 20%
-overflow target but not understood, and R19's global route stopped in
-the incremental route after the hold repair. The own power-ratio check
-passes on R17's final database, which is not signed off. Every open
-item has a row in [signoff/pending](signoff/pending), and the R17 record
-gives the cause found for each and the changes that the next build needs.
-Every figure that rests on the fakeram macros' typical-only views is an
-estimate.
+scan stitching and shift, the clock trees, global routing without
+overflow, the hand-off views (`make views` printed VIEWS PASS on R21's
+final database) and the power and IR reports (both run on R21). Open, each
+with a row in [signoff/pending](signoff/pending): detailed routing to zero
+violations (the committed flow caps the router at three iterations so that
+a clean build reaches sign-off in a day), and with it DRC and LVS; setup
+at SS (a copy of the table clock gate clocked 263 ps before its enable's
+launch register) and hold at every corner by about 30 ps on two to
+thirteen endpoints (an extractor's scan input, cause not read); slew;
+the clock checks, where the ingress port registers sit behind the tree
+builder's delay chain; and the static drop on VSS, at the per-macro clock
+buffers in the row strip by the north edge. The own power-ratio check
+passes on R21's final database, which is not signed off. Every figure that
+rests on the fakeram macros' typical-only views is an estimate.
 
 ## Layout of the repository
 
