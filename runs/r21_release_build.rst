@@ -22,7 +22,10 @@ Verdict
 is added with R21's figure. The own checks all passed (four-state,
 bumps, SLVT 0.00% of 69,604 cells, scan shift 16 chains and 18,486 bits,
 power ratios, clocks), and ``make signoff`` exited 1 on the sign-off
-verdict. Release 1.0 is therefore not signed off.
+verdict. Release 1.0 is therefore not signed off. With the new row,
+``signoff run signoff/hds.toml --only ir`` on R21's build, at commit
+befe5fe, reports ``OPEN  ir  1 of 2 items passed`` with the row's reason
+beside the VSS miss.
 
 Stages
 ------
