@@ -172,18 +172,20 @@ export GLOBAL_ROUTE_ARGS     = -congestion_iterations 60 -congestion_report_iter
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(HDS_FLOW)/post_global_route.tcl
 
-# The router stops after its third iteration (iteration 2), so that a
-# build from a clean checkout reaches sign-off within one working day:
-# R17's three iterations took 145 minutes on 12 to 14 threads and left
-# 3,458 violations, and the runs before it spent 36 to 62 minutes on
-# the first iteration alone. What the router leaves is a listed miss of
-# the routing row; the routing fixes go in ahead of it, not after it.
-export DETAILED_ROUTE_ARGS   = -droute_end_iter 2 -verbose 1 -drc_report_iter_step 1
+# The router runs up to 40 iterations, and stops earlier at the first
+# iteration without violations. R21's three capped iterations took 47.8
+# minutes on 14 threads and left 3,431 violations (33,805 and 4,708 after
+# the first two), which a capped route ships as router, DRC and LVS
+# misses. The later iterations rework only the regions with violations.
+# The limit bounds a route that does not converge, which then shows in
+# the routing row with the router's count.
+export DETAILED_ROUTE_ARGS   = -droute_end_iter 40 -verbose 1 -drc_report_iter_step 1
 
 # The repair of the routed block runs on a clean route, or on any route
-# with HDS_ECO = force, and its router makes one iteration
+# with HDS_ECO = force, and its router has the same iteration limit as
+# the route, so that the repaired block ends clean too
 export HDS_ECO                  ?= auto
-export HDS_ECO_ROUTE_ITERATIONS  = 1
+export HDS_ECO_ROUTE_ITERATIONS  = 40
 
 # ======================================================================
 # Timing repair on the routed block, and final report

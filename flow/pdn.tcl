@@ -15,15 +15,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Bumps sit on a 50 um array, VDD and VSS alternating as a checkerboard,
 # with the first one 25 um in from the die's south-west corner. A VDD
-# and VSS pair of M9 straps runs under every bump column, with three more
+# and VSS pair of M9 straps runs under every bump column, with seven more
 # pairs between, and a pair of M8 straps along every bump row, with seven
 # more pairs between, so that a bump of either net lands on its own net's
 # M9 strap.
 set bump_pitch  50.0
 set bump_offset 25.0
-set mesh_pitch  [expr {$bump_pitch / 4}]
+set mesh_pitch  [expr {$bump_pitch / 8}]
 set mesh_width  2.0
-set mesh_gap    1.2
+set mesh_gap    1.1
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -56,23 +56,27 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # Straps for the vias down to the rails
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $mesh_pitch \
-    -offset [pair_offset $core_left $mesh_pitch 0.544 0.544] -starts_with GROUND
+set strap_pitch [expr {$bump_pitch / 4}]
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $strap_pitch \
+    -offset [pair_offset $core_left $strap_pitch 0.544 0.544] -starts_with GROUND
 
 # Bump mesh
-# M8 and M9 are capped at 2 um wide, and pdngen wants a pitch of at least
-# twice the width plus gap of a pair, so each is laid as two sets of
-# pairs at 12.5 um, the second offset by half a pitch. The pairs on the
-# bump lines are centred on them, so that the feed points 1.6 um off a
-# bump column stay on its net's strap.
+# A VDD and VSS pair every 6.25 um on M8 and on M9, of 2.0 um straps (the
+# layers' widest) 1.1 um apart, so that the gap to the next pair is 1.15
+# um; both lie above the 1.0 um that the layers want beside wide metal.
+# pdngen wants a pitch of at least twice the width plus gap of a pair,
+# 6.2 um here. Laid as two sets of 1.2 um gaps at 12.5 um, offset by half
+# a pitch (the grid of R19 to R21), pdngen kept only the first set and
+# one strap of the second, without a message: the mesh had half the
+# metal that this section meant. The pairs on the bump lines are
+# centred on them, so that the feed points 1.6 um off a bump column stay
+# on its net's strap.
 set mesh_floor [pair_offset $core_floor $mesh_pitch $mesh_width $mesh_gap]
 set mesh_left  [pair_offset $core_left  $mesh_pitch $mesh_width $mesh_gap]
-foreach shift [list 0 [expr {$mesh_pitch / 2}]] {
-    add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_gap -pitch $mesh_pitch \
-        -offset [expr {$mesh_floor + $shift}] -starts_with GROUND
-    add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_gap -pitch $mesh_pitch \
-        -offset [expr {$mesh_left + $shift}] -starts_with GROUND
-}
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_gap -pitch $mesh_pitch \
+    -offset $mesh_floor -starts_with GROUND
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_gap -pitch $mesh_pitch \
+    -offset $mesh_left -starts_with GROUND
 
 # Vias
 # pdngen's default arrays on V6, V7 and V8 break the cut spacing of
