@@ -174,6 +174,8 @@ trim_hold_buffers 10
 repair_timing -setup -setup_margin 0 -sequence "sizeup,swap" -verbose
 test_controls_free
 repair_timing -hold -hold_margin 8 -verbose
+source [file join [file dirname [info script]] hold_leftovers.tcl]
+hds_mend_hold 0 10
 detailed_placement
 
 # ======================================================================

@@ -186,6 +186,8 @@ set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_A
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(HDS_HOLD_SETUP_MARGIN) -verbose
 set_dont_use $hold_cells
+source [file join [file dirname [info script]] hold_leftovers.tcl]
+hds_mend_hold $::env(HOLD_SLACK_MARGIN) $::env(HDS_HOLD_SETUP_MARGIN)
 
 detailed_placement
 check_placement -verbose

@@ -13,6 +13,7 @@
 # detailed router is to start only from a global route without overflow.
 
 set_dont_use $::env(DONT_USE_CELLS)
+source [file join [file dirname [info script]] hold_leftovers.tcl]
 
 # An incremental route that ends with overflow only warns (GRT-0115)
 # with -allow_congestion, and writes no congestion report: tried on R19's
@@ -51,6 +52,7 @@ set congested_timing [hds_incremental_round repair_timing {
     unset_dont_use $hold_cells
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
     set_dont_use $hold_cells
+    hds_mend_hold $::env(HOLD_SLACK_MARGIN) $::env(SETUP_SLACK_MARGIN)
 }]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
