@@ -821,17 +821,24 @@ M6        horizontal   0.288 um pairs every 5.4 um, 2.7 um over macros  7.1     
 M7        vertical     0.544 um pairs every 12.5 um on the bump lines,  9.2             9% (27%)
                        every 4.0 um over the macros
 M8        horizontal   2.0 um pairs every 6.25 um (the layer's widest   1.25            64%
-                       strap), 1.2 um apart
+                       strap), 1.1 um apart
 M9        vertical     2.0 um pairs every 6.25 um (the layer's widest   1.25            64%
-                       strap), 1.2 um apart, bump landing
+                       strap), 1.1 um apart, bump landing
 ========  ===========  ===============================================  ==============  ================
 
 The macro grid carries its own M5, M6 and M7, because the 8.36 um rule table
-can fall between two core M7 pairs. With 5.0 um M9 straps, run R17's sign-off IR check found 13.8 mV (1.97%) on
-VSS at the rule table and 11.4 mV (1.63%) on VDD under the macro row, but its
-DRC found the M9 straps over the layer's 2 um maximum width, so M9 now takes
-the same 2.0 um pairs as M8. That grid has not yet been through a build, and
-its drop is an estimate until it has.
+can fall between two core M7 pairs. With 5.0 um M9 straps, run R17's sign-off
+IR check found 13.8 mV (1.97%) on VSS at the rule table and 11.4 mV (1.63%) on
+VDD under the macro row, but its DRC found the M9 straps over the layer's 2 um
+maximum width, so M9 took the same 2.0 um pairs as M8. Runs R19 to R21 laid
+each mesh layer as two stripe sets of 1.2 um gaps at 12.5 um, offset by half
+a pitch; pdngen kept only the first set and one strap of the second, without
+a message, so those grids had pairs every 12.5 um, half the metal of the
+table (R21: 22.3 mV, 3.19%, on VSS). The floorplan of run R22 showed it, and
+each layer is now one stripe set of pairs every 6.25 um with 1.1 um gaps,
+which pdngen accepts (it wants a pitch of at least twice the width plus gap,
+6.2 um) and which keeps the 1.0 um that the layers want beside wide metal.
+The drop on this grid is in the run table.
 
 Signals are routed on M2 to M7, beside the straps on M5 to M7. M1 carries cell
 pins and rails only.

@@ -166,6 +166,10 @@ proc trim_hold_buffers {margin} {
 # Only sizing and pin swaps for setup. A rebuffering move on a routed net
 # stops with RSZ-0074, since the net has no global route to rebuild.
 remove_fillers
+# The routing layers and the layer adjustments of the global-route stage,
+# which this session did not read
+source $::env(FASTROUTE_TCL)
+source [file join [file dirname [info script]] global_route.tcl]
 global_route -start_incremental
 test_controls_free
 repair_design -verbose
