@@ -29,8 +29,23 @@ proc hds_incremental_round {label body} {
     if {$congested && ![string match *GRT-0116* $message]} {
         error $message
     }
+    # A route that ends with congestion leaves no routes, so that R23's
+    # stage stopped on the next parasitic estimate (EST-0005) with no
+    # database written. The whole block is then routed again with the
+    # stage's overflow iterations, and once more with congestion allowed
+    # if that too ends with overflow, so that the database can be kept.
     if {$congested} {
-        utl::warn FLW 196 "global route after $label ended with congestion (GRT-0116)"
+        utl::warn FLW 196 "global route after $label ended with congestion (GRT-0116); the whole block is routed again"
+        set congested [catch {global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $report} message]
+        if {$congested && ![string match *GRT-0116* $message]} {
+            error $message
+        }
+        if {$congested} {
+            utl::warn FLW 199 "global route of the whole block after $label ended with congestion"
+            global_route {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion
+        } else {
+            utl::info FLW 197 "global route after $label: no overflow after routing the whole block again"
+        }
     } else {
         utl::info FLW 197 "global route after $label: no overflow"
     }
