@@ -50,6 +50,9 @@ R20    bdb3bac      clock tree      -6.5      --       -39.9   --        --     
 R20    bdb3bac      global route    -77.2     -1.29    -40.3   0         --       --           r20_closure_build.rst
 R20    f85d230      detail route    --        --       --      --        4,708    --           r20_closure_build.rst
 R21    e63e2c8      sign-off        -81.8     -5.36    -27.3   --        3,431    11,013       r21_release_build.rst
+R22a   df9206d      clock tree      -6.5      --       -39.9   --        --       --           r22_gate_copies_and_mesh.rst
+R22b   df9206d      clock tree      -68.5     --       --      --        --       --           r22_gate_copies_and_mesh.rst
+R22c   df9206d      clock tree      -31.1     --       +8.9    --        --       --           r22_gate_copies_and_mesh.rst
 =====  ===========  ==============  ========  =======  ======  ========  =======  ===========  ============================
 
 (m) synthesized area with the 5,969 um2 of macros. R03 was made with
@@ -99,4 +102,9 @@ router's third iteration, and its build folder was lost, so it has no
 routed block and no sign-off. R21 is the release build
 1.0, ``make signoff`` on a clean clone of e63e2c8; its row gives
 sign-off's figures with extracted parasitics and the router's count
-after its third iteration.
+after its third iteration. R22a to R22c are
+tree stages on one placement of df9206d, five or six threads each: the
+unchanged flow, every clock gate fixed while the tree is built, and the
+table gate alone fixed; their rows are the flow's repair tables on
+placement parasitics (setup) and global-route parasitics (hold), and
+R22b was stopped after its setup repair.
