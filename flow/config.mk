@@ -182,7 +182,7 @@ export POST_GLOBAL_ROUTE_TCL   = $(HDS_FLOW)/post_global_route.tcl
 export DETAILED_ROUTE_ARGS   = -droute_end_iter 40 -verbose 1 -drc_report_iter_step 1
 
 # The repair of the routed block runs on a clean route, or on any route
-# with HDS_ECO = force, and its router has the same iteration limit as
+# with HDS_ECO = force, and not at all with HDS_ECO = off; its router has the same iteration limit as
 # the route, so that the repaired block ends clean too
 export HDS_ECO                  ?= auto
 export HDS_ECO_ROUTE_ITERATIONS  = 40

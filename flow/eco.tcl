@@ -11,6 +11,13 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 set_dont_use $::env(DONT_USE_CELLS)
 
+# HDS_ECO = off skips the repair, for a route whose repair cannot finish
+# in the time at hand; the routed block then goes to sign-off as routed
+if {$::env(HDS_ECO) eq "off"} {
+    utl::info FLW 179 "eco: skipped, HDS_ECO is off"
+    return
+}
+
 # The repair's router pass covers the whole block, so on a block that the
 # router left with violations it is a third full iteration of about an
 # hour. It then runs only when HDS_ECO is force.
