@@ -838,7 +838,8 @@ table (R21: 22.3 mV, 3.19%, on VSS). The floorplan of run R22 showed it, and
 each layer is now one stripe set of pairs every 6.25 um with 1.1 um gaps,
 which pdngen accepts (it wants a pitch of at least twice the width plus gap,
 6.2 um) and which keeps the 1.0 um that the layers want beside wide metal.
-The drop on this grid is in the run table.
+On this grid, run R23's sign-off IR check found 12.1 mV (1.73%) on VSS and
+8.5 mV (1.22%) on VDD, both at per-macro clock buffers by the north edge.
 
 Signals are routed on M2 to M7, beside the straps on M5 to M7. M1 carries cell
 pins and rails only.

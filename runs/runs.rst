@@ -53,6 +53,10 @@ R21    e63e2c8      sign-off        -81.8     -5.36    -27.3   --        3,431  
 R22a   df9206d      clock tree      -6.5      --       -39.9   --        --       --           r22_gate_copies_and_mesh.rst
 R22b   df9206d      clock tree      -68.5     --       --      --        --       --           r22_gate_copies_and_mesh.rst
 R22c   df9206d      clock tree      -31.1     --       +8.9    --        --       --           r22_gate_copies_and_mesh.rst
+R23    09c92a1      clock tree      -6.5      --       +8.9    --        --       --           r23_clean_route.rst
+R23    8dbcccb      global route    -20.1     -1.29    -24.7   0         --       --           r23_clean_route.rst
+R23    8dbcccb      detail route    --        --       --      --        0        --           r23_clean_route.rst
+R23    dad853f      sign-off        -83.8     -3.29    +1.7    --        0        11,000       r23_clean_route.rst
 =====  ===========  ==============  ========  =======  ======  ========  =======  ===========  ============================
 
 (m) synthesized area with the 5,969 um2 of macros. R03 was made with
@@ -107,4 +111,10 @@ tree stages on one placement of df9206d, five or six threads each: the
 unchanged flow, every clock gate fixed while the tree is built, and the
 table gate alone fixed; their rows are the flow's repair tables on
 placement parasitics (setup) and global-route parasitics (hold), and
-R22b was stopped after its setup repair.
+R22b was stopped after its setup repair. R23 is the fourth
+closure build, its stages run in one build folder at the commits named
+(synthesis to placement at 5276315 on a clean clone); its clock-tree and
+global-route rows are the flow's repair tables (hold on global-route
+parasitics), its detail-route row the router's count after its seventh
+and last iteration, and its sign-off row sign-off's figures, with the
+finish stage run without the routed-block repair (HDS_ECO=off).

@@ -13,9 +13,9 @@ TAP are part of the block. It is one flat level in ASAP7, clocked at
 1.2 GHz, with about 62,000 standard cells at synthesis and nine fakeram
 macros.
 
-![hds routed, run R21](doc/images/hds_routed.png)
+![hds routed, run R23](doc/images/hds_routed.png)
 
-The picture shows the routed block of run R21, the release build, drawn by
+The picture shows the routed block of run R23, the first clean route, drawn by
 `make layout-picture` from its final database without fill, taps and the
 supply mesh: the eight map macros as four facing pairs along the north edge
 with the rule table at the east end, the four extractor groups under them,
@@ -24,46 +24,49 @@ toward the south edge, where all data pins sit.
 
 ## Targets and results
 
-**Release 1.0 is not signed off.** Release 1.0 is run R21: `make signoff
+**The block is not signed off.** Release 1.0 is run R21 (`make signoff
 FLOW_THREADS=14 SIGNOFF_RUN_ARGS=--record` on a clean checkout of commit
-e63e2c8, synthesis to GDS and `signoff run signoff/hds.toml --record` in
-every mode at SS, TT and FF, with the project's own checks beside it. Its
-verdict is SIGNOFF FAIL: 21 checks passed, `ir` failed (it had no pending
-row, having passed in R17; the row is now written), and routing, DRC, LVS,
-slack, clocks and electrical are open. Every own check passed. The RTL is
-frozen at commit 6d59a00. The open items, each with its best figure and
-cause, are the rows of [signoff/pending](signoff/pending) and the table
-below; [the R21 record](runs/r21_release_build.rst) holds the report
-excerpts, and [the R20 record](runs/r20_closure_build.rst) the cause of
-the worst setup path (a copy of the table clock gate that the tree builder
-placed far from its enable logic, clocked 263 ps before the launch
-register). The figures below are R21's unless a row names another run.
-Timing figures come from sign-off with extracted parasitics and 5% OCV.
+e63e2c8), whose verdict was SIGNOFF FAIL with routing, DRC, LVS, slack,
+clocks, electrical and IR open. The latest build, run R23, is the first
+whose route is clean: the router's checker, the trace, LVS and the static
+drop now pass, and DRC is down to one rule at the power grid. Its stages
+ran in one build folder at the commits named in
+[the R23 record](runs/r23_clean_route.rst) (5276315 to dad853f), the last
+stage with the routed-block repair left out (`HDS_ECO=off`, since the
+repair's reroute had not ended after 50 minutes). Its verdict is SIGNOFF
+FAIL: 21 checks passed; `routing`, `ir` and `lvs` failed only because their
+pending rows no longer had anything to excuse (the rows are now removed);
+DRC, slack, clocks and electrical are open. The RTL is frozen at commit
+6d59a00. The open items, each with its best figure and cause, are the rows
+of [signoff/pending](signoff/pending) and the table below; the R23 record
+holds the report excerpts. The figures below are R23's unless a row names
+another run. Timing figures come from sign-off with extracted parasitics
+and 5% OCV.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup in func at SS | 1.2 GHz (833 ps), 5% OCV, 25 ps uncertainty | WNS -81.8 ps, 235 endpoints, TNS -5.36 ns (`u_strip/rule_busy` to a table clock-gate copy's enable) | R21 | open |
-| Setup at TT and FF | 833 ps | passes at TT and FF in every mode (R21, figures not read); R17: TT +111.3 ps, FF +184.3 ps | R21 | met |
-| Hold | 8 ps uncertainty | SS -27.3 ps, TT -30.8 ps, FF -32.7 ps (2, 2 and 13 endpoints; a map descriptor register to an extractor's scan input) | R21 | open |
-| Shift, capture, mbist modes | 100 MHz shift, 1.2 GHz capture | shift setup passes at every corner; hold as func; capture and mbist setup as func | R21 | open |
-| Port registers | within 5% of the period (41.7 ps) of the mean clock arrival | 461 of 1,594 over at SS, 89.1 ps (`u_ingress/s1_valid`); 63 over at TT, 4 at FF | R21 | open |
-| Clock tree | built by script, macros on the register tree, clock slew 60 ps | clock slew 70.7 ps on 2 pins at TT; insertion delay 692 ps mean at SS (`make check-clocks`) | R21 | open |
-| Slew and capacitance | Liberty's and 320 ps | 459 ps at SS (`g_header[3].copy[194]/D`), 147 pins; no capacitance miss | R21 | open |
+| Core clock, setup in func at SS | 1.2 GHz (833 ps), 5% OCV, 25 ps uncertainty | WNS -83.8 ps, 104 endpoints, TNS -3.29 ns (`u_map/read_macro[2]` to `u_map/map_rdata[49]`); R21 -81.8 ps on 235 | R23 | open |
+| Setup at TT and FF | 833 ps | TT +82.1 ps, FF +175.8 ps in func | R23 | met |
+| Hold | 8 ps uncertainty | SS +1.7 ps; TT -4.4 ps (24 endpoints), FF -19.6 ps (244 endpoints, -1.45 ns), into the realigner entries; no repair after routing | R23 | open |
+| Shift, capture, mbist modes | 100 MHz shift, 1.2 GHz capture | shift setup +4.644 ns at SS; hold as func; capture and mbist setup as func | R23 | open |
+| Port registers | within 5% of the period (41.7 ps) of the mean clock arrival | 504 of 1,594 over at SS, 69.1 ps (`u_ingress/s1_valid`); 170 over at TT (54.2 ps), 4 at FF (44.1 ps) | R23 | open |
+| Clock tree | built by script, macros on the register tree, clock slew 60 ps | clock slew 47.7 ps at TT, met; clk insertion delay 691.7 ps mean at SS, 635.1 to 833.9 ps (`make check-clocks`) | R23 | met (port skew above open) |
+| Slew and capacitance | Liberty's and 320 ps | 441 ps at SS (`place5088/A`), 133 pins (TT 90, FF 112); no capacitance miss; no repair after routing | R23 | open |
 | Line rate | 100% of minimum packets | 100% | bench `workload` | met in RTL and gate simulation |
 | First beat in to first beat out | at most 12 cycles | 10 cycles | every bench run | met in RTL and gate simulation |
 | Cells | about 50,000 | 61,872 at synthesis, 73,778 placed (fill and taps aside); 62,657 at synthesis with AO221x1, OAI22x1 and OA33x2 left out | R15; R19 | 24% (R19 25%) over at synthesis; 16 extractors is the smallest count allowed |
 | SLVT share | at most 28% of cells | 0% (LVT only) | R15, `make check-slvt` | met |
 | Outline | about 1.6:1 at 47% starting utilization | core 231.120 x 144.720 um, 1.597:1, 46.87%; die 235.440 x 149.040 um, 35,090.0 um2 | R15 | met |
-| Signal layers | M1 to M7 (M8, M9 for power) | M2 to M7; router capped at three iterations, 3,431 violations left | R21 | open |
-| DRC and LVS | no class of error beyond a stock block's | 6 rules beyond a stock block's, all at router violations (M9.W.5 gone); 124 shorts in the GDS | R21 | open |
-| Static IR drop | 3% at 1.25x full load (2.4% at full load) | VDD 2.18%, VSS 3.19% at per-macro clock buffers by the north edge (macro power an estimate) | R21 | open (R17: 1.97%, met) |
-| Idle power | at most 15% of full load, at SS 100 C and TT | 7.6% at SS, 4.6% at TT | R21, `make check-power` | met on R21 (not signed off) |
-| Quarter-load power | at most 40% of full load, at SS 100 C and TT | 27.4% at SS, 25.5% at TT | R21, `make check-power` | met on R21 (not signed off) |
+| Signal layers | M1 to M7 (M8, M9 for power) | M2 to M7; the router ends clean after seven iterations, and sign-off's routing check passes | R23 | met |
+| DRC and LVS | no class of error beyond a stock block's | LVS passes (0 shorts); DRC: one rule beyond a stock block's, V7.AUX.1 (21 markers) where an M8 strap meets the core M7 straps' ends at the macro row's halo | R23 | LVS met; DRC open |
+| Static IR drop | 3% at 1.25x full load (2.4% at full load) | VSS 1.73% (12.1 mV), VDD 1.22% (8.5 mV), at per-macro clock buffers by the north edge (macro power an estimate) | R23 | met (sign-off's drop items pass) |
+| Idle power | at most 15% of full load, at SS 100 C and TT | 7.7% at SS, 4.7% at TT | R23, `make check-power` | met on R23 (not signed off) |
+| Quarter-load power | at most 40% of full load, at SS 100 C and TT | 27.4% at SS, 25.5% at TT | R23, `make check-power` | met on R23 (not signed off) |
 | Logic checks | equivalence, RTL match, structure, crossings, gate simulation | all pass on the final netlist | R15 | met |
 | Scan | 16 chains, shift through every chain | 16 chains, 18,486 bits shifted with no error | R15, `make check-scanshift` | met |
 | Four-state reset | no control output unknown after reset | 11 outputs known in 600 samples | `make check-fourstate` | met in RTL simulation |
 | Bump array | one 50 um checkerboard | 15 bumps, 8 VDD and 7 VSS | `make check-bumps` | met |
-| Bench | every run passes | 16 of 16 items pass | R17 sign-off | met |
+| Bench | every run passes | 16 of 16 items pass | R23 sign-off | met |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (default draw); 28 of 30, 19 of 20 (`--seed 2`); 29 of 30, 19 of 20 (`--seed 3`) | R18, `make mutants` | met |
 | Coverage | 90% of lines and of branches | 99.7% of lines, 99.3% of branches | R16, `make coverage` | met |
 
@@ -75,20 +78,20 @@ router's violations by tile, the sign-off slack and the drop map.
 Closed: the specification and interface documents, the review table, the
 reference model, the frozen RTL and the frozen outline, the bench with its
 mutant and coverage scores on three draws, constraints for the four modes,
-scan stitching and shift, the clock trees, global routing without
-overflow, the hand-off views (`make views` printed VIEWS PASS on R21's
-final database) and the power and IR reports (both run on R21). Open, each
-with a row in [signoff/pending](signoff/pending): detailed routing to zero
-violations (the committed flow caps the router at three iterations so that
-a clean build reaches sign-off in a day), and with it DRC and LVS; setup
-at SS (a copy of the table clock gate clocked 263 ps before its enable's
-launch register) and hold at every corner by about 30 ps on two to
-thirteen endpoints (an extractor's scan input, cause not read); slew;
-the clock checks, where the ingress port registers sit behind the tree
-builder's delay chain; and the static drop on VSS, at the per-macro clock
-buffers in the row strip by the north edge. The own power-ratio check
-passes on R21's final database, which is not signed off. Every figure that
-rests on the fakeram macros' typical-only views is an estimate.
+scan stitching and shift, the clock trees and their slew, global routing
+without overflow, detailed routing to zero violations (R23), LVS, the
+static drop on both rails (R23, with the M8 and M9 mesh as the
+specification sizes it), the hand-off views (`make views VIEWS_THREADS=4` printed VIEWS PASS on
+R23's final database; their contents were not read further) and the power
+and IR reports (the IR report from R23's sign-off run). Open, each with a
+row in [signoff/pending](signoff/pending): setup at SS on the map's read
+path (-83.8 ps); hold at TT and FF into the realigner entries and slew on
+133 pins, both left for the routed-block repair, which did not finish in
+R23 (its reroute reaches a third of the nets); port skew, where the
+ingress port registers sit behind the tree builder's delay chain; and one
+DRC rule at the power grid. The own power-ratio check passes on R23's
+final database, which is not signed off. Every figure that rests on the
+fakeram macros' typical-only views is an estimate.
 
 ## Layout of the repository
 
