@@ -134,6 +134,13 @@ the row``); every other item of the three passed::
     clock slew/TT: 47.7 ps (limit 60), passes
     port_skew/clk: SS 69.1 ps (504 of 1,594 over 41.7 ps), TT 54.2 ps (170), FF 44.1 ps (4); u_ingress/s1_valid late, mean 664.3 ps at SS
 
+With those three rows removed (commit f6b9cb3), ``signoff run
+signoff/hds.toml --only lvs,ir,routing`` on R23's build reports::
+
+    PASS  lvs          7 of 7 items passed, 142 s
+    PASS  ir           2 of 2 items passed, 518 s
+    PASS  routing      6 of 6 items passed, 567 s
+
 Against R21: the router's checker, the trace and LVS now pass (R21: 3,431
 router violations, 124 shorts); DRC is down from six rules at router
 violations to one rule at the power grid; the static drop on VSS from
