@@ -3,7 +3,7 @@ R22: clock-gate copies, hold leftovers and the mesh
 ==================================================
 
 R22 is a set of short runs on one placement, made to decide the changes
-of the next build (R23) at the tree stage, where the issues of R21 start.
+of the next build (R23) at the tree stage, where the misses of R21 start.
 Its synthesis, floorplan and placement are ``make flow-detail-place
 FLOW_THREADS=14`` on a clean clone of commit df9206d (R21's inputs); the
 tree stage ran three times from a copy of that placement, five threads
