@@ -187,59 +187,41 @@ test_controls_free
 repair_timing -hold -hold_margin 8 -verbose
 source [file join [file dirname [info script]] hold_leftovers.tcl]
 hds_mend_hold 0 10
-detailed_placement
 
 # ======================================================================
-# Wires to route again
+# Placement and wires to route again
 # ======================================================================
 
-# The router computes pin access again around every changed cell, and
-# the old wires of untouched neighbours then miss their pins. So every
-# net of a cell within 1.5 um of a changed one is routed again.
-set dbu   [$block getDbUnitsPerMicron]
-set reach [expr {round(1.5 * $dbu)}]
-set bin   [expr {5 * $dbu}]
-set near  [dict create]
-set changed 0
-foreach inst [$block getInsts] {
+# Cells that the repair left as they were stay where they are: they are
+# locked while the placer legalises, so only new and resized cells move.
+proc eco_unchanged {inst} {
+    upvar before before
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq
-        [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    return [expr {[dict exists $before $name] && [dict get $before $name] eq
+        [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]}]
+}
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [eco_unchanged $inst]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# The wires of every net with a pin on a new, resized or moved cell, and
+# of every net whose pins changed, are routed again; all others keep
+# their wires.
+set changed 0
+set touched 0
+foreach inst [$block getInsts] {
+    if {[eco_unchanged $inst]} {
         continue
     }
     incr changed
-    set box [$inst getBBox]
-    set x0  [expr {[$box xMin] - $reach}]
-    set y0  [expr {[$box yMin] - $reach}]
-    set x1  [expr {[$box xMax] + $reach}]
-    set y1  [expr {[$box yMax] + $reach}]
-    for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin} {incr x} {
-        for {set y [expr {$y0 / $bin}]} {$y <= $y1 / $bin} {incr y} {
-            dict lappend near "$x $y" [list $x0 $y0 $x1 $y1]
-        }
-    }
-}
-
-proc near_change {box} {
-    upvar near near bin bin
-    set key "[expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]"
-    if {![dict exists $near $key]} {
-        return 0
-    }
-    foreach area [dict get $near $key] {
-        lassign $area x0 y0 x1 y1
-        if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-            return 1
-        }
-    }
-    return 0
-}
-
-set touched 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE" || ![near_change [$inst getBBox]]} {
-        continue
-    }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -262,11 +244,63 @@ foreach net [$block getNets] {
         incr touched
     }
 }
-utl::info FLW 173 "eco: $changed cells changed, wires of $touched nets removed for routing"
+utl::info FLW 173 "eco: $changed cells new, resized or moved, wires of $touched nets removed for routing"
 
 global_route -end_incremental
-detailed_route -output_drc [file join $::env(REPORTS_DIR) 6_eco_drc.rpt] \
-    -droute_end_iter $::env(HDS_ECO_ROUTE_ITERATIONS) -verbose 1
+
+# The router can stop with DRT-1231 (a pin without an access point) on
+# a cell that the repair did not touch, beside one that it placed: in
+# R23's first trial, at u_realigner/stage2_data[287]/SE. The wires of
+# every net of that cell and of the cells within 0.5 um of it are then
+# removed too, and the router runs again, at most eight times.
+proc eco_release_around {inst_name} {
+    set block [ord::get_db_block]
+    # The router prints the name as the netlist escapes it
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+        utl::error FLW 180 "eco: no cell $inst_name to route around"
+    }
+    set reach [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
+    set box   [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    set released 0
+    foreach other [$block getInsts] {
+        set b [$other getBBox]
+        if {[$b xMax] < $x0 || [$b xMin] > $x1 || [$b yMax] < $y0 || [$b yMin] > $y1} {
+            continue
+        }
+        foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr released
+            }
+        }
+    }
+    utl::info FLW 181 "eco: wires of $released more nets around $inst_name removed"
+}
+
+for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+        detailed_route -output_drc [file join $::env(REPORTS_DIR) 6_eco_drc.rpt] \
+            -droute_end_iter $::env(HDS_ECO_ROUTE_ITERATIONS) -verbose 1
+    } message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    if {$attempt >= 8 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin]} {
+        utl::error FLW 182 "eco: detailed_route failed on attempt $attempt: $message"
+    }
+    eco_release_around [string range $pin 0 [expr {[string last / $pin] - 1}]]
+}
 filler_placement $::env(HDS_FILL_CELLS)
 global_connect
 
