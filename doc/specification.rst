@@ -838,8 +838,13 @@ table (R21: 22.3 mV, 3.19%, on VSS). The floorplan of run R22 showed it, and
 each layer is now one stripe set of pairs every 6.25 um with 1.1 um gaps,
 which pdngen accepts (it wants a pitch of at least twice the width plus gap,
 6.2 um) and which keeps the 1.0 um that the layers want beside wide metal.
-On this grid, run R23's sign-off IR check found 12.1 mV (1.73%) on VSS and
-8.5 mV (1.22%) on VDD, both at per-macro clock buffers by the north edge.
+On this grid, run R24's sign-off IR check found 12.2 mV (1.74%) on VSS and
+8.5 mV (1.22%) on VDD, both at per-macro clock buffers by the north edge
+(R23: 12.1 mV and 8.5 mV). Where the core M7 straps end inside an M8 strap
+at the macro row's halo, pdngen drops one-row V7 arrays into the 30 nm
+that lies outside the M7 strap; the grid script removes every V6 to V8
+supply via that is not inside one strap of its net on both its layers
+(run R23's DRC found 21 V7.AUX.1 markers there, run R24's none).
 
 Signals are routed on M2 to M7, beside the straps on M5 to M7. M1 carries cell
 pins and rails only.

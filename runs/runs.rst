@@ -57,6 +57,10 @@ R23    09c92a1      clock tree      -6.5      --       +8.9    --        --     
 R23    8dbcccb      global route    -20.1     -1.29    -24.7   0         --       --           r23_clean_route.rst
 R23    8dbcccb      detail route    --        --       --      --        0        --           r23_clean_route.rst
 R23    dad853f      sign-off        -83.8     -3.29    +1.7    --        0        11,000       r23_clean_route.rst
+R24    55adc74      global route    -106.2    --       -18.7   0         --       --           r24_signoff_build.rst
+R24    55adc74      detail route    --        --       --      --        0        --           r24_signoff_build.rst
+R24    55adc74      sign-off        -123.2    -11.59   +19.3   --        0        11,011       r24_signoff_build.rst
+R24n   55adc74      sign-off        -110.3    -5.50    +20.6   --        0        --           r24_signoff_build.rst
 =====  ===========  ==============  ========  =======  ======  ========  =======  ===========  ============================
 
 (m) synthesized area with the 5,969 um2 of macros. R03 was made with
@@ -118,3 +122,12 @@ global-route rows are the flow's repair tables (hold on global-route
 parasitics), its detail-route row the router's count after its seventh
 and last iteration, and its sign-off row sign-off's figures, with the
 finish stage run without the routed-block repair (HDS_ECO=off).
+R24 is ``make signoff FLOW_THREADS=12`` on a clean clone of 55adc74, with
+the routed-block repair; its global-route row gives the flow's figures
+after the last reroute (global-route parasitics, worst over the flow's
+slow and fast corners), its detail-route row
+the router's count before the repair, and its sign-off row sign-off's
+figures; the repair's own router ended at 1,107 violations, while
+sign-off's routing check on the final database found none (R24 record).
+R24n is the finish stage and sign-off on a copy of R24's routed folder
+with ``HDS_ECO=off``.

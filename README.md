@@ -13,9 +13,9 @@ TAP are part of the block. It is one flat level in ASAP7, clocked at
 1.2 GHz, with about 62,000 standard cells at synthesis and nine fakeram
 macros.
 
-![hds routed, run R23](doc/images/hds_routed.png)
+![hds routed, run R24](doc/images/hds_routed.png)
 
-The picture shows the routed block of run R23, the first clean route, drawn by
+The picture shows the routed and repaired block of run R24, drawn by
 `make layout-picture` from its final database without fill, taps and the
 supply mesh: the eight map macros as four facing pairs along the north edge
 with the rule table at the east end, the four extractor groups under them,
@@ -27,46 +27,44 @@ toward the south edge, where all data pins sit.
 **The block is not signed off.** Release 1.0 is run R21 (`make signoff
 FLOW_THREADS=14 SIGNOFF_RUN_ARGS=--record` on a clean checkout of commit
 e63e2c8), whose verdict was SIGNOFF FAIL with routing, DRC, LVS, slack,
-clocks, electrical and IR open. The latest build, run R23, is the first
-whose route is clean: the router's checker, the trace, LVS and the static
-drop now pass, and DRC is down to one rule at the power grid. Its stages
-ran in one build folder at the commits named in
-[the R23 record](runs/r23_clean_route.rst) (5276315 to dad853f), the last
-stage with the routed-block repair left out (`HDS_ECO=off`, since the
-repair's reroute had not ended after 50 minutes). Its verdict is SIGNOFF
-FAIL: 21 checks passed; `routing`, `ir` and `lvs` failed only because their
-pending rows no longer had anything to excuse (the rows are now removed);
-DRC, slack, clocks and electrical are open. The RTL is frozen at commit
-6d59a00. The open items, each with its best figure and cause, are the rows
-of [signoff/pending](signoff/pending) and the table below; the R23 record
-holds the report excerpts. The figures below are R23's unless a row names
-another run. Timing figures come from sign-off with extracted parasitics
-and 5% OCV.
+clocks, electrical and IR open. The latest build, run R24, is `make
+signoff FLOW_THREADS=12 SIGNOFF_RUN_ARGS=--record` on a clean checkout of
+commit 55adc74, from synthesis through the routed-block repair to the
+verdict: SIGNOFF FAIL, with 24 checks passed and `drc` failed only
+because its pending row no longer had anything to excuse (the row is now
+removed): routing, DRC, LVS and the static drop pass, and hold is met in
+every mode and corner. Open: setup at SS (-123.2 ps), port skew and the
+clock slew at TT on six pins, and slew on 84 pins. The RTL is frozen at
+commit 6d59a00. The open items, each with its best figure and cause, are
+the rows of [signoff/pending](signoff/pending) and the table below;
+[the R24 record](runs/r24_signoff_build.rst) holds the report excerpts,
+and the figures below are R24's unless a row names another run. Timing
+figures come from sign-off with extracted parasitics and 5% OCV.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup in func at SS | 1.2 GHz (833 ps), 5% OCV, 25 ps uncertainty | WNS -83.8 ps, 104 endpoints, TNS -3.29 ns (`u_map/read_macro[2]` to `u_map/map_rdata[49]`); R21 -81.8 ps on 235 | R23 | open |
-| Setup at TT and FF | 833 ps | TT +82.1 ps, FF +175.8 ps in func | R23 | met |
-| Hold | 8 ps uncertainty | SS +1.7 ps; TT -4.4 ps (24 endpoints), FF -19.6 ps (244 endpoints, -1.45 ns), into the realigner entries; no repair after routing | R23 | open |
-| Shift, capture, mbist modes | 100 MHz shift, 1.2 GHz capture | shift setup +4.644 ns at SS; hold as func; capture and mbist setup as func | R23 | open |
-| Port registers | within 5% of the period (41.7 ps) of the mean clock arrival | 504 of 1,594 over at SS, 69.1 ps (`u_ingress/s1_valid`); 170 over at TT (54.2 ps), 4 at FF (44.1 ps) | R23 | open |
-| Clock tree | built by script, macros on the register tree, clock slew 60 ps | clock slew 47.7 ps at TT, met; clk insertion delay 691.7 ps mean at SS, 635.1 to 833.9 ps (`make check-clocks`) | R23 | met (port skew above open) |
-| Slew and capacitance | Liberty's and 320 ps | 441 ps at SS (`place5088/A`), 133 pins (TT 90, FF 112); no capacitance miss; no repair after routing | R23 | open |
+| Core clock, setup in func at SS | 1.2 GHz (833 ps), 5% OCV, 25 ps uncertainty | WNS -123.2 ps, 367 endpoints, TNS -11.59 ns (`u_mbist/element_q[0]` to a map macro's write data, an estimate); without the routed-block repair (R24n) -110.3 ps on the map's read path; R23 -83.8 ps | R24 | open |
+| Setup at TT and FF | 833 ps | TT +65.4 ps, FF +158.0 ps in func | R24 | met |
+| Hold | 8 ps uncertainty | SS +19.3 ps, TT +15.0 ps, FF +4.9 ps in every mode, after the routed-block repair (R24n without it: FF -40.4 ps) | R24 | met |
+| Shift, capture, mbist modes | 100 MHz shift, 1.2 GHz capture | shift setup +4.647 ns at SS; hold met in all; capture and mbist setup as func | R24 | open (setup at SS) |
+| Port registers | within 5% of the period (41.7 ps) of the mean clock arrival | 461 of 1,594 over at SS, 97.4 ps (`u_ingress/s1_valid`); 52 over at TT (78.4 ps), 2 at FF (65.6 ps); R23 69.1 ps | R24 | open |
+| Clock tree | built by script, macros on the register tree, clock slew 60 ps | clock slew at TT 92.1 ps on 6 of 12,943 clock pins (`u_map/g_macro[3].desc_word[14]/CLK`), R23 47.7 ps met; clk insertion delay 692.2 ps mean at SS, 636.1 to 834.4 ps (`make check-clocks`) | R24 | open (clock slew and port skew) |
+| Slew and capacitance | Liberty's and 320 ps | 419 ps at SS (`g_extractor[5].u_extractor/_1905_/A1`), 84 pins (TT 69, FF 115); no capacitance miss | R24 | open |
 | Line rate | 100% of minimum packets | 100% | bench `workload` | met in RTL and gate simulation |
 | First beat in to first beat out | at most 12 cycles | 10 cycles | every bench run | met in RTL and gate simulation |
 | Cells | about 50,000 | 61,872 at synthesis, 73,778 placed (fill and taps aside); 62,657 at synthesis with AO221x1, OAI22x1 and OA33x2 left out | R15; R19 | 24% (R19 25%) over at synthesis; 16 extractors is the smallest count allowed |
 | SLVT share | at most 28% of cells | 0% (LVT only) | R15, `make check-slvt` | met |
 | Outline | about 1.6:1 at 47% starting utilization | core 231.120 x 144.720 um, 1.597:1, 46.87%; die 235.440 x 149.040 um, 35,090.0 um2 | R15 | met |
-| Signal layers | M1 to M7 (M8, M9 for power) | M2 to M7; the router ends clean after seven iterations, and sign-off's routing check passes | R23 | met |
-| DRC and LVS | no class of error beyond a stock block's | LVS passes (0 shorts); DRC: one rule beyond a stock block's, V7.AUX.1 (21 markers) where an M8 strap meets the core M7 straps' ends at the macro row's halo | R23 | LVS met; DRC open |
-| Static IR drop | 3% at 1.25x full load (2.4% at full load) | VSS 1.73% (12.1 mV), VDD 1.22% (8.5 mV), at per-macro clock buffers by the north edge (macro power an estimate) | R23 | met (sign-off's drop items pass) |
-| Idle power | at most 15% of full load, at SS 100 C and TT | 7.7% at SS, 4.7% at TT | R23, `make check-power` | met on R23 (not signed off) |
-| Quarter-load power | at most 40% of full load, at SS 100 C and TT | 27.4% at SS, 25.5% at TT | R23, `make check-power` | met on R23 (not signed off) |
+| Signal layers | M1 to M7 (M8, M9 for power) | M2 to M7; the router ends clean after seven iterations, and sign-off's routing check passes on the repaired block | R24 | met |
+| DRC and LVS | no class of error beyond a stock block's | both pass | R24 | met |
+| Static IR drop | 3% at 1.25x full load (2.4% at full load) | VSS 1.74% (12.2 mV), VDD 1.22% (8.5 mV), at per-macro clock buffers by the north edge (macro power an estimate) | R24 | met (sign-off's drop items pass) |
+| Idle power | at most 15% of full load, at SS 100 C and TT | 7.7% at SS, 4.7% at TT | R24, `make check-power` | met on R24 (not signed off) |
+| Quarter-load power | at most 40% of full load, at SS 100 C and TT | 27.4% at SS, 25.6% at TT | R24, `make check-power` | met on R24 (not signed off) |
 | Logic checks | equivalence, RTL match, structure, crossings, gate simulation | all pass on the final netlist | R15 | met |
 | Scan | 16 chains, shift through every chain | 16 chains, 18,486 bits shifted with no error | R15, `make check-scanshift` | met |
 | Four-state reset | no control output unknown after reset | 11 outputs known in 600 samples | `make check-fourstate` | met in RTL simulation |
 | Bump array | one 50 um checkerboard | 15 bumps, 8 VDD and 7 VSS | `make check-bumps` | met |
-| Bench | every run passes | 16 of 16 items pass | R23 sign-off | met |
+| Bench | every run passes | 16 of 16 items pass | R24 sign-off | met |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (default draw); 28 of 30, 19 of 20 (`--seed 2`); 29 of 30, 19 of 20 (`--seed 3`) | R18, `make mutants` | met |
 | Coverage | 90% of lines and of branches | 99.7% of lines, 99.3% of branches | R16, `make coverage` | met |
 
@@ -78,20 +76,26 @@ router's violations by tile, the sign-off slack and the drop map.
 Closed: the specification and interface documents, the review table, the
 reference model, the frozen RTL and the frozen outline, the bench with its
 mutant and coverage scores on three draws, constraints for the four modes,
-scan stitching and shift, the clock trees and their slew, global routing
-without overflow, detailed routing to zero violations (R23), LVS, the
-static drop on both rails (R23, with the M8 and M9 mesh as the
-specification sizes it), the hand-off views (`make views VIEWS_THREADS=4` printed VIEWS PASS on
-R23's final database; their contents were not read further) and the power
-and IR reports (the IR report from R23's sign-off run). Open, each with a
-row in [signoff/pending](signoff/pending): setup at SS on the map's read
-path (-83.8 ps); hold at TT and FF into the realigner entries and slew on
-133 pins, both left for the routed-block repair, which did not finish in
-R23 (its reroute reaches a third of the nets); port skew, where the
-ingress port registers sit behind the tree builder's delay chain; and one
-DRC rule at the power grid. The own power-ratio check passes on R23's
-final database, which is not signed off. Every figure that rests on the
-fakeram macros' typical-only views is an estimate.
+scan stitching and shift, global routing without overflow, detailed
+routing to zero violations (R23, R24), DRC and LVS (R24), the static drop
+on both rails (R24, with the M8 and M9 mesh as the specification sizes
+it), hold in every mode and corner after the routed-block repair (R24),
+the hand-off views (`make views VIEWS_THREADS=4` printed VIEWS PASS on
+R23's final database; their contents were not read further, and they
+were not rebuilt from R24's) and the power and IR reports (the IR report
+from R24's sign-off run). Open, each with a row in
+[signoff/pending](signoff/pending): setup at SS (-123.2 ps, into a map
+macro's write data after the repair's hold buffers; -110.3 ps on the map's
+read path without the repair); slew on 84 pins; port skew, where the
+ingress port registers sit behind the tree builder's delay chain; and the
+clock slew at TT on six clock pins, which R23 met and which the R24 route
+misses with or without the repair. The routed-block repair's own router
+ended at 1,107 violations after it had stopped once on DRT-1231 and run
+again, while sign-off's routing check and DRC on the same database found
+none; that difference is not yet explained (R24 record). The own
+power-ratio check passes on R24's final database, which is not signed
+off. Every figure that rests on the fakeram macros' typical-only views is
+an estimate.
 
 ## Layout of the repository
 
@@ -127,6 +131,13 @@ The test command is `make ci`, which `.ci/run` calls. It runs, in order:
 3. `make mutants`: `signoff run signoff/hds.toml --only mutants`.
 4. `make check-fourstate` and `make check-bumps`: the four-state reset
    simulation in Icarus and the bump checkerboard check.
+   In one CI run of an earlier state of the repository (with a flow change
+   that was later dropped), this step stopped with `prlimit: failed to execute
+   .../bench0/test=random,seed=2.sh: Text file busy` before any mutant
+   ran: the sign-off command writes each run's wrapper script and starts
+   it from several threads at once, and a process started in between can
+   still hold the script open for writing. The next CI run passed. It is a
+   weakness of the command, not of the bench, and it can recur.
 5. `make flow-ci`: the flow through global placement in a variant of its own
    (placer timing and routability loops off, to stay near 20 minutes), which
    stops on a supply net that is not in one piece; then `signoff run --early`
@@ -138,11 +149,11 @@ The test command is `make ci`, which `.ci/run` calls. It runs, in order:
 `make signoff` rebuilds the block from a clean checkout to GDS, runs
 `signoff run signoff/hds.toml` (every check, all four modes at SS, TT and
 FF), and then the project's own checks, and prints their verdicts. With `SIGNOFF_RUN_ARGS=--record` the
-sign-off run also renews `runs/signoff.csv`. The flow stops the detailed
-router after its third iteration (flow/config.mk gives the reason; what it
-leaves is a listed routing miss), and the fill step's hook (`flow/eco.tcl`)
-repairs slew, setup and hold on the routed block only when the router has
-left no violation, or when `HDS_ECO=force` is given. The project's own
+sign-off run also renews `runs/signoff.csv`. The detailed router
+runs up to 40 iterations (flow/config.mk), and the fill step's hook
+(`flow/eco.tcl`) repairs slew, setup and hold on the routed block only
+when the router has left no violation, or when `HDS_ECO=force` is given
+(`HDS_ECO=off` leaves it out). The project's own
 checks are:
 
 | Target | Check | Bad input on which it fails |
