@@ -200,7 +200,12 @@ R24's final database.
 What was not done
 -----------------
 
-The router's 1,107 violations of the repair's route and the six
-clock-slew pins were not traced to their shapes. The hand-off views were
+The router's 1,107 violations of the repair's route were not traced to
+their shapes. The six clock-slew pins are the six flops of one leaf net
+of ``u_map/g_macro[3].desc_clk``, read from the final database with an
+OpenROAD query: their leaf buffer ``clkbuf_3_5__f`` sits at (90.7, 113.7)
+um, about 20 um west of them (x = 110.5 to 111.6 um, y = 104.5 to 107.5
+um), beside the subtree's seven other leaf buffers at x = 86.5 to 90.7
+um; why the tree stage put it there was not traced. The hand-off views were
 not rebuilt from R24's database (R23's were). ``signoff run --release``
 was not run, since the verdict is not PASS.
