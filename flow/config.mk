@@ -37,6 +37,16 @@ DRIVER_FAST  = $(PLATFORM_HOME)/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_22
 export ADDITIONAL_LEFS = $(FAKERAM_LEFS)
 export ADDITIONAL_LIBS = $(FAKERAM_LIBS)
 
+# SLVT twins, which only the routed-block repair uses (flow/slvt.tcl):
+# their LEF and Liberty are read by that step and by the final report,
+# and their layout by the GDS merge. The stream's technology file reads
+# the SLVT LEF too, since the final DEF names SLVT cells.
+export HDS_SLVT_LEF       = $(PLATFORM_HOME)/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+export HDS_SLVT_SLOW_LIBS = $(foreach family,AO INVBUF OA SEQ SIMPLE,$(wildcard $(PLATFORM_HOME)/asap7/lib/NLDM/asap7sc7p5t_$(family)_SLVT_SS_nldm_2*.lib*))
+export HDS_SLVT_FAST_LIBS = $(foreach family,AO INVBUF OA SEQ SIMPLE,$(wildcard $(PLATFORM_HOME)/asap7/lib/NLDM/asap7sc7p5t_$(family)_SLVT_FF_nldm_2*.lib*))
+export ADDITIONAL_GDS     = $(PLATFORM_HOME)/asap7/gds/asap7sc7p5t_28_SL_220121a.gds
+do-klayout: ADDITIONAL_LEFS += $(HDS_SLVT_LEF)
+
 export CORNER         = WC
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(FAKERAM_LIBS) $(DRIVER_SLOW)
@@ -186,6 +196,24 @@ export DETAILED_ROUTE_ARGS   = -droute_end_iter 40 -verbose 1 -drc_report_iter_s
 # the route, so that the repaired block ends clean too
 export HDS_ECO                  ?= auto
 export HDS_ECO_ROUTE_ITERATIONS  = 40
+# full: the repair's router starts from the guides of every net;
+# incremental: it keeps the wires of the nets that the repair left alone
+export HDS_ECO_ROUTE            ?= full
+# Margins of the routed-block repair: slew and capacitance repair aims
+# HDS_ECO_SLEW_MARGIN percent below the limits (the flow's SLEW_MARGIN
+# and CAP_MARGIN are not passed to the fill step); in ps, setup repair
+# aims above zero by HDS_ECO_SETUP_MARGIN, hold repair by
+# HDS_ECO_HOLD_MARGIN at FF, and hold repair keeps
+# HDS_ECO_SETUP_MARGIN_HOLD of setup at SS
+export HDS_ECO_SLEW_MARGIN       = 20
+# A register clock pin over HDS_ECO_CLOCK_SLEW ps of slew at SS moves its
+# leaf driver to its registers (flow/eco.tcl). On R24's final database at
+# SS, the six pins that sign-off found over 60 ps at TT had 98.0 to 98.8
+# ps, and the next of the 12,952 clock pins 60.9 ps.
+export HDS_ECO_CLOCK_SLEW        = 75
+export HDS_ECO_SETUP_MARGIN      = 10
+export HDS_ECO_HOLD_MARGIN       = 8
+export HDS_ECO_SETUP_MARGIN_HOLD = 40
 
 # ======================================================================
 # Timing repair on the routed block, and final report

@@ -91,6 +91,8 @@ proc test_controls_free {} {
     unset_case_analysis [get_ports test_mode]
 }
 
+source [file join [file dirname [info script]] slvt.tcl]
+hds_read_slvt
 eco_extract [file join $::env(RESULTS_DIR) 5_route.odb] 6_1_eco_before
 set electrical [eco_electrical before]
 set hold       [eco_hold before]
@@ -106,11 +108,12 @@ if {!$electrical && !$hold && !$setup} {
 # ======================================================================
 
 # Each instance's master, place and orientation, to find afterwards the
-# nets whose pins were changed or moved
+# nets whose pins were changed or moved. The master is compared without
+# its threshold flavor, since an SLVT twin keeps the LVT cell's layout.
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] \
-        [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        [list [hds_footprint [[$inst getMaster] getName]] [$inst getLocation] [$inst getOrient]]
 }
 set net_pins [dict create]
 foreach net [$block getNets] {
@@ -170,7 +173,133 @@ proc trim_hold_buffers {margin} {
     functional_mode
 }
 
-# Only sizing and pin swaps for setup. A rebuffering move on a routed net
+# Setup, first by threshold: each LVT cell on a path that misses setup
+# at SS, or keeps less than the margin, is swapped for its SLVT twin,
+# and the paths are timed again, up to four rounds. The swap moves no
+# pin, so these cells keep their wires. Cells with a pin on a clock net
+# (the tree, its gates and the registers) are left alone, since they
+# set the tree's balance.
+proc eco_vt_swap {margin} {
+    set swapped 0
+    for {set round 0} {$round < 4} {incr round} {
+        set cells [dict create]
+        foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 2000 \
+                              -endpoint_path_count 1 -slack_max $margin] {
+            foreach pin [[$path_end path] pins] {
+                set inst [$pin instance]
+                if {$inst eq "NULL" || $inst eq ""} {
+                    continue
+                }
+                # A pin of a module's boundary has no cell
+                set db_inst [sta::sta_to_db_inst $inst]
+                if {$db_inst eq "NULL" || $db_inst eq ""} {
+                    continue
+                }
+                set master  [[$db_inst getMaster] getName]
+                if {![string match *_ASAP7_75t_L $master]} {
+                    continue
+                }
+                set clocked 0
+                foreach iterm [$db_inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                        set clocked 1
+                    }
+                }
+                if {!$clocked} {
+                    dict set cells [get_full_name $inst] $inst
+                }
+            }
+        }
+        if {[dict size $cells] == 0} {
+            break
+        }
+        foreach inst [dict values $cells] {
+            set master [[[sta::sta_to_db_inst $inst] getMaster] getName]
+            set twin [lindex [get_lib_cells -quiet */[string range $master 0 end-1]SL] 0]
+            if {$twin eq ""} {
+                continue
+            }
+            replace_cell $inst $twin
+            incr swapped
+        }
+    }
+    utl::info FLW 189 "eco: $swapped cells on setup paths swapped for their SLVT twins"
+}
+
+# Clock leaves. In R24, sign-off found 92.1 ps of clock slew at TT
+# (limit 60) on the six registers of one leaf net of map descriptor
+# clock 3, whose BUFx8 stood beside its dummy load 20 um from them: the
+# leaf's wire had 3.1 kOhm in all. A leaf net with a register clock pin
+# over the given slew at SS has its driver, and the dummy loads beside
+# it, moved to the centre of its registers; the tree above it then
+# drives the longer wire. This runs before the data repairs, so that
+# they time the clock as moved.
+proc eco_clock_leaves {limit} {
+    set block [ord::get_db_block]
+    set leaves [dict create]
+    foreach pin [all_registers -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew] || $slew <= $limit} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || $iterm eq "" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        dict set leaves [[$iterm getNet] getName] [$iterm getNet]
+    }
+    set moved 0
+    foreach net [dict values $leaves] {
+        set driver ""
+        set sinks {}
+        set loads {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal]} {
+                set driver $inst
+            } elseif {[[$inst getMaster] isSequential]} {
+                lappend sinks $iterm
+            } else {
+                # A dummy load: a cell whose output drives nothing
+                set open 1
+                foreach other [$inst getITerms] {
+                    if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+                        set open 0
+                    }
+                }
+                if {$open} {
+                    lappend loads $inst
+                }
+            }
+        }
+        if {$driver eq "" || [llength $sinks] == 0} {
+            continue
+        }
+        set sx 0
+        set sy 0
+        foreach iterm $sinks {
+            lassign [$iterm getAvgXY] - x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+        }
+        set cx [expr {round($sx / [llength $sinks])}]
+        set cy [expr {round($sy / [llength $sinks])}]
+        lassign [[$driver findITerm Y] getAvgXY] - dx dy
+        foreach inst [concat [list $driver] $loads] {
+            set location [$inst getLocation]
+            $inst setLocation [expr {[lindex $location 0] + $cx - $dx}] [expr {[lindex $location 1] + $cy - $dy}]
+            $inst setPlacementStatus PLACED
+            incr moved
+        }
+        utl::info FLW 190 [format "eco: clock leaf %s: driver %s moved %.1f um to its %d registers" \
+            [$net getName] [$driver getName] \
+            [expr {(abs($cx - $dx) + abs($cy - $dy)) / double([$block getDbUnitsPerMicron])}] [llength $sinks]]
+    }
+    utl::info FLW 215 "eco: [dict size $leaves] clock leaves over [format %.0f $limit] ps at SS, $moved cells moved"
+}
+
+# Then sizing and pin swaps. A rebuffering move on a routed net
 # stops with RSZ-0074, since the net has no global route to rebuild.
 remove_fillers
 # The routing layers and the layer adjustments of the global-route stage,
@@ -178,14 +307,37 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 source [file join [file dirname [info script]] global_route.tcl]
 global_route -start_incremental
+#
+# The repair's estimate of a changed net is a Steiner tree at the
+# platform's wire values; the routed net is what sign-off reads. In R24
+# the two differed enough that slew misses went from 162 to 126 (84 at
+# sign-off, the worst 419 ps on the loads of a buffer in g_extractor[5]
+# that the repair had resized and moved, none of them over the limit
+# before), and setup at SS from -110.3 to -123.2 ps. Slew and
+# capacitance are therefore repaired to a margin, and setup to a margin
+# of its own.
+eco_clock_leaves $::env(HDS_ECO_CLOCK_SLEW)
 test_controls_free
-repair_design -verbose
+repair_design -slew_margin $::env(HDS_ECO_SLEW_MARGIN) -cap_margin $::env(HDS_ECO_SLEW_MARGIN) -verbose
 functional_mode
 trim_hold_buffers 10
-repair_timing -setup -setup_margin 0 -sequence "sizeup,swap" -verbose
+eco_vt_swap $::env(HDS_ECO_SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(HDS_ECO_SETUP_MARGIN) -sequence "sizeup,swap" -verbose
 test_controls_free
-repair_timing -hold -hold_margin 8 -verbose
+# Hold. In R24, 110 of the hold misses at FF before the repair (worst
+# -40.4 ps) were on map macros' inputs, with about 220 to 260 ps of
+# setup slack at SS on those read. repair_timing -hold mended them with
+# buffers on the paths' shared stems, some far off the path (hold11369
+# at x = 4.5 um, on a stem from x = 35.6 to 58.5 um); the stems' setup
+# at SS then fell to -123.2 ps (u_mbist/element_q[0] to macro 5's
+# wd_in[43], through eight of those buffers, 346 ps of them). Each miss
+# whose setup allows it therefore first gets delay cells on its own
+# pin, where they delay no other endpoint, and the hold repair then
+# mends the rest without taking setup at SS below its margin.
 source [file join [file dirname [info script]] hold_leftovers.tcl]
+hds_mend_hold $::env(HDS_ECO_HOLD_MARGIN) $::env(HDS_ECO_SETUP_MARGIN_HOLD)
+repair_timing -hold -hold_margin $::env(HDS_ECO_HOLD_MARGIN) \
+    -setup_margin $::env(HDS_ECO_SETUP_MARGIN_HOLD) -verbose
 hds_mend_hold 0 10
 
 # ======================================================================
@@ -198,7 +350,7 @@ proc eco_unchanged {inst} {
     upvar before before
     set name [$inst getName]
     return [expr {[dict exists $before $name] && [dict get $before $name] eq
-        [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]}]
+        [list [hds_footprint [[$inst getMaster] getName]] [$inst getLocation] [$inst getOrient]]}]
 }
 set locked {}
 foreach inst [$block getInsts] {
@@ -207,7 +359,21 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+# The new and resized cells keep a site free on each side: in R23's
+# and R24's trials the router stopped with DRT-1231 on a pin of an
+# unchanged cell that a placed buffer abutted.
+set padded {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![eco_unchanged $inst]} {
+        lappend padded $inst
+        dpl::set_padding_inst $inst 1 1
+    }
+}
+utl::info FLW 184 "eco: [llength $padded] new or resized cells legalised with a free site on each side"
 detailed_placement
+foreach inst $padded {
+    dpl::set_padding_inst $inst 0 0
+}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
@@ -261,7 +427,7 @@ proc eco_release_around {inst_name} {
         set inst [$block findInst [string map {\\ {}} $inst_name]]
     }
     if {$inst eq "NULL"} {
-        utl::error FLW 180 "eco: no cell $inst_name to route around"
+        utl::error FLW 185 "eco: no cell $inst_name to route around"
     }
     set reach [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
     set box   [$inst getBBox]
@@ -283,7 +449,32 @@ proc eco_release_around {inst_name} {
             }
         }
     }
-    utl::info FLW 181 "eco: wires of $released more nets around $inst_name removed"
+    utl::info FLW 186 "eco: wires of $released more nets around $inst_name removed"
+}
+
+# HDS_ECO_ROUTE = full routes every signal net again from its guides,
+# the changed nets' new ones and the others' from the global route. In
+# R24's repair and in a trial of this one on a copy of R24's routed
+# block (R25, 1,023 nets released), the router on the kept wires
+# stopped in its third iteration with DRT-1231 at the same untouched
+# pin, g_header[1].copy[370]/SE, after 30 to 35 minutes; R24's retry
+# around it then stayed at 1,107 violations for its last 33 iterations.
+# The cause is not traced; one untested reading is that the access
+# points are computed with the kept wires in place. From the guides
+# alone the router starts as the detailed-route stage does, which ended
+# clean in R23 and R24, at the cost of a whole route (R24's: 3,800 s on
+# 12 threads).
+if {$::env(HDS_ECO_ROUTE) eq "full"} {
+    set released 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr released
+        }
+    }
+    utl::info FLW 216 "eco: wires of all $released routed signal nets removed; the router starts from the guides"
+} elseif {$::env(HDS_ECO_ROUTE) ne "incremental"} {
+    utl::error FLW 217 "eco: HDS_ECO_ROUTE is $::env(HDS_ECO_ROUTE), not full or incremental"
 }
 
 for {set attempt 1} {1} {incr attempt} {
@@ -296,8 +487,9 @@ for {set attempt 1} {1} {incr attempt} {
     if {!$failed} {
         break
     }
-    if {$attempt >= 8 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin]} {
-        utl::error FLW 182 "eco: detailed_route failed on attempt $attempt: $message"
+    if {$attempt >= 8 || $::env(HDS_ECO_ROUTE) eq "full" ||
+        ![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin]} {
+        utl::error FLW 187 "eco: detailed_route failed on attempt $attempt: $message"
     }
     eco_release_around [string range $pin 0 [expr {[string last / $pin] - 1}]]
 }

@@ -10,3 +10,7 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 
 # Clone names, before the final database and SPEF are written
 source [file join [file dirname [info script]] rename_clones.tcl]
+
+# SLVT twins that the routed-block repair may have swapped in
+source [file join [file dirname [info script]] slvt.tcl]
+hds_read_slvt
