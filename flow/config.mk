@@ -222,7 +222,9 @@ export HDS_ECO_SETUP_MARGIN_HOLD = 40
 export POST_DENSITY_FILL_TCL = $(HDS_FLOW)/eco.tcl
 
 # The fill step drops the platform's filler list, which the repair needs
-# to fill the routed rows again
-export HDS_FILL_CELLS = $(FILL_CELLS)
+# to fill the routed rows again; the SLVT fillers fill beside SLVT cells
+# (without them the filler placer stops with DPL-0050, "No fillers found
+# for SLVTN")
+export HDS_FILL_CELLS = $(FILL_CELLS) $(patsubst %_L,%_SL,$(FILL_CELLS))
 
 export PRE_FINAL_REPORT_TCL = $(HDS_FLOW)/pre_final_report.tcl

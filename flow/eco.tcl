@@ -493,6 +493,10 @@ for {set attempt 1} {1} {incr attempt} {
     }
     eco_release_around [string range $pin 0 [expr {[string last / $pin] - 1}]]
 }
+# The routed database is kept before the fill, so that a later failure
+# of the stage does not cost the route (R26's first run lost its 75
+# minutes of routing to DPL-0050 in the filler placement)
+orfs_write_db [file join $::env(RESULTS_DIR) 6_1_eco_routed.odb]
 filler_placement $::env(HDS_FILL_CELLS)
 global_connect
 
