@@ -61,6 +61,7 @@ R24    55adc74      global route    -106.2    --       -18.7   0         --     
 R24    55adc74      detail route    --        --       --      --        0        --           r24_signoff_build.rst
 R24    55adc74      sign-off        -123.2    -11.59   +19.3   --        0        11,011       r24_signoff_build.rst
 R24n   55adc74      sign-off        -110.3    -5.50    +20.6   --        0        --           r24_signoff_build.rst
+R26    94f9fa0      sign-off        -303.6    -3.99    -21.0   --        0        --           r26_repair_build.rst
 =====  ===========  ==============  ========  =======  ======  ========  =======  ===========  ============================
 
 (m) synthesized area with the 5,969 um2 of macros. R03 was made with
@@ -130,4 +131,10 @@ the router's count before the repair, and its sign-off row sign-off's
 figures; the repair's own router ended at 1,107 violations, while
 sign-off's routing check on the final database found none (R24 record).
 R24n is the finish stage and sign-off on a copy of R24's routed folder
-with ``HDS_ECO=off``.
+with ``HDS_ECO=off``. R26 is the fill stage with the reworked routed-block repair
+(SLVT swap, hold cells on the endpoints' own pins, whole route from the
+guides), the finish stage and sign-off, on a clean clone of 94f9fa0 with
+R24's build folder up to the detailed route; its row gives sign-off's
+figures. R25 was a trial of part of that repair on another copy of R24's
+routed folder, ended when its router stopped with DRT-1231; it has no
+row (R26 record).

@@ -13,9 +13,9 @@ TAP are part of the block. It is one flat level in ASAP7, clocked at
 1.2 GHz, with about 62,000 standard cells at synthesis and nine fakeram
 macros.
 
-![hds routed, run R24](doc/images/hds_routed.png)
+![hds routed, run R26](doc/images/hds_routed.png)
 
-The picture shows the routed and repaired block of run R24, drawn by
+The picture shows the routed and repaired block of run R26, drawn by
 `make layout-picture` from its final database without fill, taps and the
 supply mesh: the eight map macros as four facing pairs along the north edge
 with the rule table at the east end, the four extractor groups under them,
@@ -27,39 +27,47 @@ toward the south edge, where all data pins sit.
 **The block is not signed off.** Release 1.0 is run R21 (`make signoff
 FLOW_THREADS=14 SIGNOFF_RUN_ARGS=--record` on a clean checkout of commit
 e63e2c8), whose verdict was SIGNOFF FAIL with routing, DRC, LVS, slack,
-clocks, electrical and IR open. The latest build, run R24, is `make
-signoff FLOW_THREADS=12 SIGNOFF_RUN_ARGS=--record` on a clean checkout of
-commit 55adc74, from synthesis through the routed-block repair to the
-verdict: SIGNOFF FAIL, with 24 checks passed and `drc` failed only
-because its pending row no longer had anything to excuse (the row is now
-removed): routing, DRC, LVS and the static drop pass, and hold is met in
-every mode and corner. Open: setup at SS (-123.2 ps), port skew and the
-clock slew at TT on six pins, and slew on 84 pins. The RTL is frozen at
+clocks, electrical and IR open. The latest build from a clean checkout is
+run R24 (`make signoff FLOW_THREADS=12 SIGNOFF_RUN_ARGS=--record`, commit
+55adc74): SIGNOFF FAIL with routing, DRC, LVS and the static drop passed,
+hold met, and setup at SS (-123.2 ps), port skew, the clock slew at TT on
+six pins and slew on 84 pins open. The latest routed block is run R26:
+the reworked routed-block repair of commit 94f9fa0 (SLVT twins on setup
+paths, hold cells on the endpoints' own pins, a whole route from the
+guides) on a copy of R24's routed block, then the finish stage and
+sign-off; its stages up to the detailed route are R24's, and it is not a
+clean-checkout build. R26's verdict is SIGNOFF FAIL (25 passed; `record`
+failed only because R26 was not recorded, runs/signoff.csv keeping R24's
+figures; open: slack, clocks, electrical). R26 meets the clock slew (52.8
+ps) and has fewer setup misses (78 endpoints, -3.99 ns, against 367 and
+-11.59 ns), but its worst setup at SS is -303.6 ps on one badly buffered
+map read net, setup at TT and FF and hold now miss on a few endpoints,
+and its worst slew is 776 ps; it is not better than R24 on every figure
+([the R26 record](runs/r26_repair_build.rst)). The RTL is frozen at
 commit 6d59a00. The open items, each with its best figure and cause, are
-the rows of [signoff/pending](signoff/pending) and the table below;
-[the R24 record](runs/r24_signoff_build.rst) holds the report excerpts,
-and the figures below are R24's unless a row names another run. Timing
-figures come from sign-off with extracted parasitics and 5% OCV.
+the rows of [signoff/pending](signoff/pending) and the table below, whose
+figures are R24's and R26's as each row names. Timing figures come from
+sign-off with extracted parasitics and 5% OCV.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup in func at SS | 1.2 GHz (833 ps), 5% OCV, 25 ps uncertainty | WNS -123.2 ps, 367 endpoints, TNS -11.59 ns (`u_mbist/element_q[0]` to a map macro's write data, an estimate); without the routed-block repair (R24n) -110.3 ps on the map's read path; R23 -83.8 ps | R24 | open |
-| Setup at TT and FF | 833 ps | TT +65.4 ps, FF +158.0 ps in func | R24 | met |
-| Hold | 8 ps uncertainty | SS +19.3 ps, TT +15.0 ps, FF +4.9 ps in every mode, after the routed-block repair (R24n without it: FF -40.4 ps) | R24 | met |
+| Core clock, setup in func at SS | 1.2 GHz (833 ps), 5% OCV, 25 ps uncertainty | R26: WNS -303.6 ps, 78 endpoints, TNS -3.99 ns (`u_map/read_macro[2]` to `map_rdata[14]` through an 80 um net behind a repair buffer); R24: WNS -123.2 ps, 367 endpoints, TNS -11.59 ns (`u_mbist/element_q[0]` to a map macro's write data, an estimate) | R24, R26 | open |
+| Setup at TT and FF | 833 ps | R24: TT +65.4 ps, FF +158.0 ps; R26: TT -150.0 ps (2 endpoints), FF -89.3 ps (1), macro 6's read data to `map_rdata[14]` | R24, R26 | met in R24, open in R26 |
+| Hold | 8 ps uncertainty | R24: SS +19.3 ps, TT +15.0 ps, FF +4.9 ps in every mode; R26: SS -21.0 ps (3 endpoints), TT -15.1 ps, FF -16.4 ps (8), `u_realigner/hdr_beat[65]` to `g_header[2].copy[65]` | R24, R26 | met in R24, open in R26 |
 | Shift, capture, mbist modes | 100 MHz shift, 1.2 GHz capture | shift setup +4.647 ns at SS; hold met in all; capture and mbist setup as func | R24 | open (setup at SS) |
-| Port registers | within 5% of the period (41.7 ps) of the mean clock arrival | 461 of 1,594 over at SS, 97.4 ps (`u_ingress/s1_valid`); 52 over at TT (78.4 ps), 2 at FF (65.6 ps); R23 69.1 ps | R24 | open |
-| Clock tree | built by script, macros on the register tree, clock slew 60 ps | clock slew at TT 92.1 ps on 6 of 12,943 clock pins (`u_map/g_macro[3].desc_word[14]/CLK`), R23 47.7 ps met; clk insertion delay 692.2 ps mean at SS, 636.1 to 834.4 ps (`make check-clocks`) | R24 | open (clock slew and port skew) |
-| Slew and capacitance | Liberty's and 320 ps | 419 ps at SS (`g_extractor[5].u_extractor/_1905_/A1`), 84 pins (TT 69, FF 115); no capacitance miss | R24 | open |
+| Port registers | within 5% of the period (41.7 ps) of the mean clock arrival | R24: 461 of 1,594 over at SS, 97.4 ps (`u_ingress/s1_valid`); R26: 98.4 ps, 461 over | R24, R26 | open |
+| Clock tree | built by script, macros on the register tree, clock slew 60 ps | R26: clock slew at TT 52.8 ps, met (R24 92.1 ps on 6 pins, whose leaf driver the repair now moves to its registers); clk insertion delay 692.2 ps mean at SS, 636.1 to 834.4 ps (`make check-clocks`) | R24, R26 | clock slew met in R26; port skew open |
+| Slew and capacitance | Liberty's and 320 ps | R26: 776 ps at SS (`u_map/_1872_/A`), 64 pins (TT 75, FF 90); R24: 419 ps, 84 pins; no capacitance miss in either | R24, R26 | open |
 | Line rate | 100% of minimum packets | 100% | bench `workload` | met in RTL and gate simulation |
 | First beat in to first beat out | at most 12 cycles | 10 cycles | every bench run | met in RTL and gate simulation |
 | Cells | about 50,000 | 61,872 at synthesis, 73,778 placed (fill and taps aside); 62,657 at synthesis with AO221x1, OAI22x1 and OA33x2 left out | R15; R19 | 24% (R19 25%) over at synthesis; 16 extractors is the smallest count allowed |
-| SLVT share | at most 28% of cells | 0% (LVT only) | R15, `make check-slvt` | met |
+| SLVT share | at most 28% of cells | 2.10% (R26, SLVT twins from the routed-block repair); R24 0% | R26, `make check-slvt` | met |
 | Outline | about 1.6:1 at 47% starting utilization | core 231.120 x 144.720 um, 1.597:1, 46.87%; die 235.440 x 149.040 um, 35,090.0 um2 | R15 | met |
-| Signal layers | M1 to M7 (M8, M9 for power) | M2 to M7; the router ends clean after seven iterations, and sign-off's routing check passes on the repaired block | R24 | met |
-| DRC and LVS | no class of error beyond a stock block's | both pass | R24 | met |
-| Static IR drop | 3% at 1.25x full load (2.4% at full load) | VSS 1.74% (12.2 mV), VDD 1.22% (8.5 mV), at per-macro clock buffers by the north edge (macro power an estimate) | R24 | met (sign-off's drop items pass) |
-| Idle power | at most 15% of full load, at SS 100 C and TT | 7.7% at SS, 4.7% at TT | R24, `make check-power` | met on R24 (not signed off) |
-| Quarter-load power | at most 40% of full load, at SS 100 C and TT | 27.4% at SS, 25.6% at TT | R24, `make check-power` | met on R24 (not signed off) |
+| Signal layers | M1 to M7 (M8, M9 for power) | M2 to M7; the router ends clean after seven iterations, and sign-off's routing check passes on the repaired block (R26: the repair's whole route also ends clean after seven) | R24, R26 | met |
+| DRC and LVS | no class of error beyond a stock block's | both pass | R24, R26 | met |
+| Static IR drop | 3% at 1.25x full load (2.4% at full load) | R26: VSS 1.75% (12.2 mV), VDD 1.23% (8.6 mV), by the north edge (macro power an estimate); R24 1.74% and 1.22% | R24, R26 | met (sign-off's drop items pass) |
+| Idle power | at most 15% of full load, at SS 100 C and TT | 8.1% at SS, 4.7% at TT (R24: 7.7%, 4.7%) | R26, `make check-power` | met on R26 (not signed off) |
+| Quarter-load power | at most 40% of full load, at SS 100 C and TT | 27.6% at SS, 25.5% at TT (R24: 27.4%, 25.6%) | R26, `make check-power` | met on R26 (not signed off) |
 | Logic checks | equivalence, RTL match, structure, crossings, gate simulation | all pass on the final netlist | R15 | met |
 | Scan | 16 chains, shift through every chain | 16 chains, 18,486 bits shifted with no error | R15, `make check-scanshift` | met |
 | Four-state reset | no control output unknown after reset | 11 outputs known in 600 samples | `make check-fourstate` | met in RTL simulation |
@@ -77,25 +85,24 @@ Closed: the specification and interface documents, the review table, the
 reference model, the frozen RTL and the frozen outline, the bench with its
 mutant and coverage scores on three draws, constraints for the four modes,
 scan stitching and shift, global routing without overflow, detailed
-routing to zero violations (R23, R24), DRC and LVS (R24), the static drop
-on both rails (R24, with the M8 and M9 mesh as the specification sizes
-it), hold in every mode and corner after the routed-block repair (R24),
-the hand-off views (`make views VIEWS_THREADS=4` printed VIEWS PASS on
-R23's final database; their contents were not read further, and they
-were not rebuilt from R24's) and the power and IR reports (the IR report
-from R24's sign-off run). Open, each with a row in
-[signoff/pending](signoff/pending): setup at SS (-123.2 ps, into a map
-macro's write data after the repair's hold buffers; -110.3 ps on the map's
-read path without the repair); slew on 84 pins; port skew, where the
-ingress port registers sit behind the tree builder's delay chain; and the
-clock slew at TT on six clock pins, which R23 met and which the R24 route
-misses with or without the repair. The routed-block repair's own router
-ended at 1,107 violations after it had stopped once on DRT-1231 and run
-again, while sign-off's routing check and DRC on the same database found
-none; that difference is not yet explained (R24 record). The own
-power-ratio check passes on R24's final database, which is not signed
-off. Every figure that rests on the fakeram macros' typical-only views is
-an estimate.
+routing to zero violations (R23, R24, R26), DRC and LVS (R24, R26), the
+static drop on both rails (R24, R26), the clock slew at TT (R26), the
+hand-off views (`make views VIEWS_THREADS=4` printed VIEWS PASS on R23's
+final database; their contents were not read further, and they were not
+rebuilt from R24's or R26's) and the power and IR reports (from R26's
+sign-off run). Open, each with a row in [signoff/pending](signoff/pending):
+setup (R26 -303.6 ps at SS through a repair buffer that drives an 80 um
+net, and misses at TT and FF on the same path; R24 -123.2 ps at SS, met at
+TT and FF); hold (met in R24, up to -21.0 ps in R26); slew (R24 84 pins,
+R26 64 pins with a 776 ps worst); and port skew, where the ingress port
+registers sit behind the tree builder's delay chain. The routed-block
+repair's estimates do not hold after its route: its slew repair places
+repeaters by a Steiner estimate that the routed net misses, and its whole
+route from the guides (taken because its router on the kept wires stopped
+twice with DRT-1231 at the same untouched pin) changes every net that the
+repair timed (R26 record). The own power-ratio check passes on R26's
+final database, which is not signed off. Every figure that rests on the
+fakeram macros' typical-only views is an estimate.
 
 ## Layout of the repository
 
@@ -151,9 +158,11 @@ The test command is `make ci`, which `.ci/run` calls. It runs, in order:
 FF), and then the project's own checks, and prints their verdicts. With `SIGNOFF_RUN_ARGS=--record` the
 sign-off run also renews `runs/signoff.csv`. The detailed router
 runs up to 40 iterations (flow/config.mk), and the fill step's hook
-(`flow/eco.tcl`) repairs slew, setup and hold on the routed block only
+(`flow/eco.tcl`) repairs slew, setup (first by swapping LVT cells for their
+SLVT twins, which keeps their wires) and hold on the routed block only
 when the router has left no violation, or when `HDS_ECO=force` is given
-(`HDS_ECO=off` leaves it out). The project's own
+(`HDS_ECO=off` leaves it out); with `HDS_ECO_ROUTE=full`, the default, its
+router then routes every signal net again from the guides. The project's own
 checks are:
 
 | Target | Check | Bad input on which it fails |
