@@ -3,9 +3,22 @@
 # ----------------------------------------------------------------------
 
 # Shared by port_skew.tcl, after the tree is built (placement
-# parasitics), and by port_skew_eco.tcl in the routed-block repair
-# (extracted parasitics). Arrivals are the latest over the loaded
+# parasitics), and by port_skew_eco.tcl at global route (global-route
+# parasitics) and in the routed-block repair (extracted parasitics). Arrivals are the latest over the loaded
 # corners, in ps.
+
+# The flow constraints leave scan_en and test_mode free; these set and
+# clear the functional mode (used by eco.tcl, port_skew_eco.tcl and
+# post_global_route.tcl)
+proc functional_mode {} {
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+}
+
+proc test_controls_free {} {
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports test_mode]
+}
 
 proc hds_arrival {pin} {
     set vertex [lindex [$pin vertices] 0]

@@ -245,6 +245,10 @@ export HDS_ECO_PORT_SKEW_AIM      = 30
 export HDS_ECO_PORT_SKEW_REACH    = 40
 export HDS_ECO_PORT_SKEW_BUFFER   = BUFx2_ASAP7_75t_L
 export HDS_ECO_PORT_SKEW_CHAIN    = 4
+# The same step on global-route parasitics (post_global_route.tcl), with
+# the same aim, reach, buffer, chain and slew bound, ahead of the timing
+# repair there
+export HDS_GRT_PORT_SKEW         ?= on
 # Clock slew at SS (ps) over which a net is no target for a moved pin,
 # and over which a port register's clock pin gets a buffer of its own;
 # R29 read 97.0 ps at SS where sign-off read 88.7 ps at TT (limit 60)

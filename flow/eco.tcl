@@ -81,15 +81,8 @@ proc eco_electrical {label} {
 # and hold repair see the scan enable tree and the scan chains of the
 # shift mode. Setup is judged in the functional mode, where the scan
 # enable is not timed at the clk rate.
-proc functional_mode {} {
-    set_case_analysis 0 [get_ports scan_en]
-    set_case_analysis 0 [get_ports test_mode]
-}
-
-proc test_controls_free {} {
-    unset_case_analysis [get_ports scan_en]
-    unset_case_analysis [get_ports test_mode]
-}
+# (functional_mode and test_controls_free, in clock_procs.tcl)
+source [file join [file dirname [info script]] clock_procs.tcl]
 
 source [file join [file dirname [info script]] slvt.tcl]
 hds_read_slvt

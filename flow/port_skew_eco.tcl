@@ -1,11 +1,12 @@
 # ----------------------------------------------------------------------
 # port_skew_eco.tcl: port registers brought to the mean clock arrival on
-# the routed block's extracted parasitics
+# global-route or extracted parasitics
 # ----------------------------------------------------------------------
 #
-# Sourced by eco_round2.tcl ahead of a round's other edits, with the
-# round's extracted parasitics read, so that the hold and setup repair
-# after it sees the moved clocks.
+# Sourced by post_global_route.tcl after the repair of slew and
+# capacitance, on global-route parasitics, and by eco_round2.tcl ahead
+# of a round's other edits, with the round's extracted parasitics read,
+# so that the hold and setup repair after it sees the moved clocks.
 #
 # Why here. port_skew.tcl places the port registers after the tree is
 # built, on placement parasitics with the clock wires at M5's resistance.
@@ -37,6 +38,10 @@
 #      HDS_ECO_PORT_SKEW_SLEW ps of slew at SS gets a buffer
 #      (HDS_ECO_PORT_SKEW_BUFFER) of its own at that pin. No net over
 #      that slew is a target in steps 1 and 2.
+# At global route the clock nets' wires are the global router's: on
+# R24's databases they put the input gate's registers 57.6 ps ahead,
+# where the routed block read 50.2 ps, and placement parasitics 22.9 ps.
+#
 # The prediction for a clock pin moved to a net is the extracted arrival
 # at that net's pin nearest to it, so it holds the wire to that point and
 # not the short stub from it. The moved pins' nets lose their extracted
@@ -55,7 +60,8 @@
 
 source [file join [file dirname [info script]] clock_procs.tcl]
 
-# Names of the chain buffers count on across rounds
+# Names of the chain buffers carry the round (grt for the global-route
+# stage) and count on across the rounds of one session
 if {![info exists ::hds_port_skew_count]} {
     set ::hds_port_skew_count 0
 }
@@ -227,9 +233,9 @@ proc hds_eco_port_skew {aim reach master max_chain slew} {
                 break
             }
             incr ::hds_port_skew_count
-            set name port_skew_$::hds_port_skew_count
+            set name port_skew_${::hds_eco_round}_$::hds_port_skew_count
             insert_buffer -buffer_cell $master -load_pins [get_pins $gate_name/CLK] \
-                -buffer_name $name -net_name port_skew_net_$::hds_port_skew_count -location $location
+                -buffer_name $name -net_name port_skew_net_${::hds_eco_round}_$::hds_port_skew_count -location $location
             # The tool prefixes and numbers the name: the new buffer is
             # read back as the driver of the gate's clock pin
             set driver [hds_driver [$clock_pin getNet]]
@@ -299,7 +305,8 @@ proc hds_eco_port_skew {aim reach master max_chain slew} {
         lassign [$clock_pin getAvgXY] -> x y
         incr ::hds_port_skew_count
         insert_buffer -buffer_cell $master -load_pins [get_pins [get_full_name $pin]] \
-            -buffer_name port_skew_$::hds_port_skew_count -net_name port_skew_net_$::hds_port_skew_count \
+            -buffer_name port_skew_${::hds_eco_round}_$::hds_port_skew_count \
+            -net_name port_skew_net_${::hds_eco_round}_$::hds_port_skew_count \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
         sta::find_timing_cmd 1
         set after [hds_arrival $pin]

@@ -57,6 +57,28 @@ estimate_parasitics -global_routing
 set congested_design [hds_incremental_round repair_design {
     repair_design_helper
 }]
+# Port registers to the mean clock arrival (port_skew_eco.tcl) on the
+# global router's clock wires, which read the routed block's drift far
+# better than the placement parasitics of the tree step (port_skew.tcl),
+# ahead of the timing repair, which then sees the moved clocks. The
+# moved pins' nets and the new buffers are routed in the round's
+# incremental route.
+if {$::env(HDS_GRT_PORT_SKEW) eq "on"} {
+    source [file join [file dirname [info script]] port_skew_eco.tcl]
+    set ::hds_eco_round grt
+    hds_eco_port_skew_report before
+    set congested_skew [hds_incremental_round port_skew {
+        hds_eco_port_skew $::env(HDS_ECO_PORT_SKEW_AIM) $::env(HDS_ECO_PORT_SKEW_REACH) \
+            $::env(HDS_ECO_PORT_SKEW_BUFFER) $::env(HDS_ECO_PORT_SKEW_CHAIN) $::env(HDS_ECO_PORT_SKEW_SLEW)
+    }]
+    hds_eco_port_skew_report after
+    test_controls_free
+} elseif {$::env(HDS_GRT_PORT_SKEW) eq "off"} {
+    set congested_skew 0
+} else {
+    utl::error FLW 239 "global route: HDS_GRT_PORT_SKEW is $::env(HDS_GRT_PORT_SKEW), not on or off"
+}
+
 # Setup first, then hold with the HB delay cells freed, as after the
 # tree: the flow's own hold repair uses BUFx2 only, about 11 ps a cell at
 # FF against 28.5 for HB4xp67, so it needs more cells in the same rows.
@@ -75,7 +97,7 @@ report_worst_slack -min -digits 1
 # A congested global route does not go on to the detailed router: the
 # database is kept for the congestion map, and the stage fails, unless
 # HDS_GRT_CONGESTION is allow
-if {$congested_design || $congested_timing} {
+if {$congested_design || $congested_skew || $congested_timing} {
     write_db [file join $::env(RESULTS_DIR) 5_1_grt-congested.odb]
     if {![info exists ::env(HDS_GRT_CONGESTION)] || $::env(HDS_GRT_CONGESTION) ne "allow"} {
         utl::error FLW 198 "global route: the repaired design ends with congestion; database kept as 5_1_grt-congested.odb"
