@@ -214,6 +214,13 @@ export HDS_ECO_CLOCK_SLEW        = 75
 export HDS_ECO_SETUP_MARGIN      = 10
 export HDS_ECO_HOLD_MARGIN       = 8
 export HDS_ECO_SETUP_MARGIN_HOLD = 40
+# The hold buffers' loads on setup paths under HDS_ECO2_SETUP_MARGIN ps
+# at SS go back to the buffers' inputs where their hold keeps
+# HDS_ECO_HOLD_MARGIN without the buffer (eco_split_hold_buffers in
+# flow/eco.tcl), in every round. On R31's tree database (placement
+# parasitics) that moved 4 loads of 4 buffers and took setup at SS from
+# -149.7 to -60.6 ps (TNS -3.81 to -0.97 ns), hold unchanged at -35.7 ps.
+export HDS_ECO_SPLIT_HOLD       ?= on
 # A second round (flow/eco_round2.tcl) on the first round's extracted
 # parasitics: SLVT twins on paths under HDS_ECO2_SETUP_MARGIN ps at SS
 # (HDS_ECO2_FINAL_MARGIN after its route),
@@ -232,7 +239,11 @@ export HDS_ECO2_REPEATER          = BUFx4f_ASAP7_75t_L
 # they drive a slew miss, sit on a failing setup path at SS or come from
 # the round's own slew repair (R27's worst path: two repair buffers 63
 # and 73 um from their far loads)
-export HDS_ECO3                  ?= on
+# The third round is off by default: each round routes the whole block
+# again (70 to 82 minutes on 12 threads in R26 to R30), and a clean
+# build with three rounds takes about 6 h 15 min on 12 threads, against
+# about 5 h with two (R31 ran two). HDS_ECO3 = on runs it.
+export HDS_ECO3                  ?= off
 export HDS_ECO3_CENTER_LOADS      = 4
 export HDS_ECO3_CENTER_DISTANCE   = 10
 # Port registers outside HDS_ECO_PORT_SKEW_AIM ps of the mean clock

@@ -125,12 +125,20 @@ foreach net [$block getNets] {
 # buffer on a failing setup path goes when the hold slack through its
 # output, with the test controls free, keeps the margin once its own
 # delay at FF is taken off.
+# A hold repair buffer (holdN), at the top or inside a unit: the flat
+# block keeps the unit's path in the name (g_extractor[10].u_extractor/
+# hold7817), which a match on the name's start missed until R31, so the
+# trim below saw only the top's buffers
+proc eco_is_hold_buffer {name} {
+    return [regexp {(^|/)hold[0-9]+$} $name]
+}
+
 proc trim_hold_buffers {margin} {
     set candidates {}
     foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 2000 -slack_max 0] {
         foreach pin [[$path_end path] pins] {
             set inst [$pin instance]
-            if {$inst eq "NULL" || ![string match hold* [get_name $inst]] ||
+            if {$inst eq "NULL" || ![eco_is_hold_buffer [get_name $inst]] ||
                 [get_property $pin direction] ne "output"} {
                 continue
             }
@@ -163,6 +171,101 @@ proc trim_hold_buffers {margin} {
         incr removed
     }
     utl::info FLW 176 "eco: $removed of [dict size $candidates] hold buffers on failing setup paths removed"
+    functional_mode
+}
+
+# A hold buffer that serves several loads delays them all, and the hold
+# repair puts it at the driver. On R31's tree database the repair's
+# HB4xp67 hold7817 at g_extractor[10].u_extractor/s4_valid/QN fed 11 of
+# its 15 loads: window[2]/SI, which needs it at FF (the window registers,
+# three clock gates deep, are clocked 118 ps after s4_valid at FF and 28
+# ps before it at SS), and the pass-1 select inverter _1532_ on every
+# window path, where it took 205 ps of the -149.7 ps setup path at SS
+# (placement parasitics). Each load of a hold buffer on a path under
+# the setup margin at SS goes back to the buffer's input net when its
+# hold slack, with the test controls free, keeps the hold margin once
+# the buffer's own delay at FF is taken off. Loads that are hold buffers
+# stay, and so does every load of a buffer that would be left with none
+# (trim_hold_buffers judges those). The moved pins' nets lose their
+# extracted wires and are routed again with the round.
+proc eco_split_hold_buffers {setup_margin hold_margin} {
+    functional_mode
+    set candidates [dict create]
+    foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 5000 \
+                          -endpoint_path_count 1 -slack_max $setup_margin] {
+        foreach pin [[$path_end path] pins] {
+            set inst [$pin instance]
+            if {$inst eq "NULL" || $inst eq "" || ![eco_is_hold_buffer [get_name $inst]] ||
+                [get_property $pin direction] ne "output"} {
+                continue
+            }
+            dict set candidates [get_full_name $inst] 1
+        }
+    }
+    # Setup slack of each load, in the functional mode
+    set critical [dict create]
+    foreach name [dict keys $candidates] {
+        set loads {}
+        foreach pin [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction == input"] {
+            set slack [get_property $pin slack_max]
+            if {[string is double -strict $slack] && $slack < $setup_margin} {
+                lappend loads [get_full_name $pin]
+            }
+        }
+        dict set critical $name $loads
+    }
+    test_controls_free
+    set block [ord::get_db_block]
+    set split 0
+    set moved 0
+    foreach name [dict keys $candidates] {
+        set input  [get_pins $name/A]
+        set output [get_pins $name/Y]
+        set delay ""
+        foreach edge {rise fall} {
+            set late  [get_property $output arrival_min_$edge]
+            set early [get_property $input arrival_min_$edge]
+            if {[string is double -strict $late] && [string is double -strict $early] &&
+                abs($late) < 1e6 && abs($early) < 1e6} {
+                set delay [expr {$delay eq "" ? $late - $early : max($delay, $late - $early)}]
+            }
+        }
+        if {$delay eq ""} {
+            continue
+        }
+        # The reader's name escapes the brackets, so the cell is found
+        # through the timer
+        set inst     [sta::sta_to_db_inst [get_cells $name]]
+        set in_net   [[$inst findITerm A] getNet]
+        set out_net  [[$inst findITerm Y] getNet]
+        set loads    0
+        foreach iterm [$out_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        set movable {}
+        foreach load [dict get $critical $name] {
+            set pin [get_pins $load]
+            if {[eco_is_hold_buffer [get_name [$pin instance]]]} {
+                continue
+            }
+            set hold [get_property $pin slack_min]
+            if {[string is double -strict $hold] && $hold - $delay >= $hold_margin} {
+                lappend movable [sta::sta_to_db_pin $pin]
+            }
+        }
+        if {[llength $movable] == 0 || [llength $movable] >= $loads} {
+            continue
+        }
+        foreach iterm $movable {
+            $iterm disconnect
+            $iterm connect $in_net
+        }
+        incr split
+        incr moved [llength $movable]
+    }
+    utl::info FLW 240 "eco: $moved loads of $split hold buffers on setup paths under $setup_margin ps moved to the buffers' inputs ([dict size $candidates] buffers read)"
     functional_mode
 }
 
@@ -314,6 +417,11 @@ test_controls_free
 repair_design -slew_margin $::env(HDS_ECO_SLEW_MARGIN) -cap_margin $::env(HDS_ECO_SLEW_MARGIN) -verbose
 functional_mode
 trim_hold_buffers 10
+if {$::env(HDS_ECO_SPLIT_HOLD) eq "on"} {
+    eco_split_hold_buffers $::env(HDS_ECO2_SETUP_MARGIN) $::env(HDS_ECO_HOLD_MARGIN)
+} elseif {$::env(HDS_ECO_SPLIT_HOLD) ne "off"} {
+    utl::error FLW 241 "eco: HDS_ECO_SPLIT_HOLD is $::env(HDS_ECO_SPLIT_HOLD), not on or off"
+}
 eco_vt_swap $::env(HDS_ECO_SETUP_MARGIN)
 repair_timing -setup -setup_margin $::env(HDS_ECO_SETUP_MARGIN) -sequence "sizeup,swap" -verbose
 test_controls_free

@@ -27,6 +27,9 @@
 #   0. With HDS_ECO_PORT_SKEW on, port registers outside the aim around
 #      the mean clock arrival get a clock from another net of the tree,
 #      or the input gate a buffer at its clock pin (port_skew_eco.tcl).
+#   0b. With HDS_ECO_SPLIT_HOLD on, loads of hold buffers on paths under
+#      HDS_ECO2_SETUP_MARGIN at SS go back to the buffers' inputs where
+#      their hold allows (eco_split_hold_buffers in eco.tcl).
 #   1. SLVT twins on paths under HDS_ECO2_SETUP_MARGIN at SS; the
 #      layout stays the same, so no wire changes.
 #   2. A net with one or two loads and a slew miss at SS gets a chain of
@@ -264,6 +267,11 @@ if {$::env(HDS_ECO_PORT_SKEW) eq "on"} {
     utl::error FLW 236 "eco round $::hds_eco_round: HDS_ECO_PORT_SKEW is $::env(HDS_ECO_PORT_SKEW), not on or off"
 }
 
+# Loads of hold buffers on setup paths back to the buffers' inputs where
+# their hold allows (eco.tcl)
+if {$::env(HDS_ECO_SPLIT_HOLD) eq "on"} {
+    eco_split_hold_buffers $round_margin $::env(HDS_ECO_HOLD_MARGIN)
+}
 eco_vt_swap $round_margin
 eco_setup round$::hds_eco_round-swapped
 test_controls_free
