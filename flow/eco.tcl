@@ -133,6 +133,23 @@ proc eco_is_hold_buffer {name} {
     return [regexp {(^|/)hold[0-9]+$} $name]
 }
 
+# A buffer's delay on the early arrivals (the later of its two edges),
+# or "" where an edge has no arrival
+proc eco_buffer_delay_min {name} {
+    set input  [get_pins $name/A]
+    set output [get_pins $name/Y]
+    set delay ""
+    foreach edge {rise fall} {
+        set late  [get_property $output arrival_min_$edge]
+        set early [get_property $input arrival_min_$edge]
+        if {[string is double -strict $late] && [string is double -strict $early] &&
+            abs($late) < 1e6 && abs($early) < 1e6} {
+            set delay [expr {$delay eq "" ? $late - $early : max($delay, $late - $early)}]
+        }
+    }
+    return $delay
+}
+
 proc trim_hold_buffers {margin} {
     set candidates {}
     foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 2000 -slack_max 0] {
@@ -152,17 +169,8 @@ proc trim_hold_buffers {margin} {
         if {[llength $cells] != 1} {
             continue
         }
-        set input  [get_pins $name/A]
         set output [get_pins $name/Y]
-        set delay ""
-        foreach edge {rise fall} {
-            set late  [get_property $output arrival_min_$edge]
-            set early [get_property $input arrival_min_$edge]
-            if {[string is double -strict $late] && [string is double -strict $early] &&
-                abs($late) < 1e6 && abs($early) < 1e6} {
-                set delay [expr {$delay eq "" ? $late - $early : max($delay, $late - $early)}]
-            }
-        }
+        set delay  [eco_buffer_delay_min $name]
         set slack [get_property $output slack_min]
         if {$delay eq "" || ![string is double -strict $slack] || $slack - $delay < $margin} {
             continue
@@ -219,17 +227,7 @@ proc eco_split_hold_buffers {setup_margin hold_margin} {
     set split 0
     set moved 0
     foreach name [dict keys $candidates] {
-        set input  [get_pins $name/A]
-        set output [get_pins $name/Y]
-        set delay ""
-        foreach edge {rise fall} {
-            set late  [get_property $output arrival_min_$edge]
-            set early [get_property $input arrival_min_$edge]
-            if {[string is double -strict $late] && [string is double -strict $early] &&
-                abs($late) < 1e6 && abs($early) < 1e6} {
-                set delay [expr {$delay eq "" ? $late - $early : max($delay, $late - $early)}]
-            }
-        }
+        set delay [eco_buffer_delay_min $name]
         if {$delay eq ""} {
             continue
         }
