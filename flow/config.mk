@@ -264,6 +264,13 @@ export HDS_GRT_PORT_SKEW         ?= on
 # and over which a port register's clock pin gets a buffer of its own;
 # R29 read 97.0 ps at SS where sign-off read 88.7 ps at TT (limit 60)
 export HDS_ECO_PORT_SKEW_SLEW     = 55
+# A late trunk port register with no net in reach gets a tap buffer of
+# its own, fed from an ancestor net of its leaf with a pin within
+# HDS_ECO_PORT_SKEW_TAP_REACH um, taken to add HDS_ECO_PORT_SKEW_TAP_DELAY
+# ps to that pin's arrival (port_skew_eco.tcl, step 2b; rounds 2 and 3)
+export HDS_ECO_PORT_SKEW_TAP_BUFFER = BUFx4_ASAP7_75t_L
+export HDS_ECO_PORT_SKEW_TAP_REACH  = 60
+export HDS_ECO_PORT_SKEW_TAP_DELAY  = 40
 
 # ======================================================================
 # Timing repair on the routed block, and final report

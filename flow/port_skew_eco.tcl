@@ -34,6 +34,14 @@
 #      net with a pin within HDS_ECO_PORT_SKEW_REACH um of its clock pin
 #      whose arrival at that pin lies nearest the mean, if that lies
 #      inside the aim.
+#   2b. A trunk port register later than the aim with no such net gets a
+#      tap buffer of its own (HDS_ECO_PORT_SKEW_TAP_BUFFER) beside it,
+#      fed from the ancestor net of its leaf, with a pin within
+#      HDS_ECO_PORT_SKEW_TAP_REACH um, whose arrival there plus
+#      HDS_ECO_PORT_SKEW_TAP_DELAY lies nearest the mean, inside the aim.
+#      At global route in R31, 20 of the 23 trunk port registers sat 42
+#      to 102 ps late, and no net of the tree in reach fitted: the south
+#      edge's leaves all arrive late.
 #   3. A trunk port register whose clock pin is over
 #      HDS_ECO_PORT_SKEW_SLEW ps of slew at SS gets a buffer
 #      (HDS_ECO_PORT_SKEW_BUFFER) of its own at that pin. No net over
@@ -172,8 +180,9 @@ proc hds_eco_port_registers {} {
     set ::hds_input_gates     $gates
 }
 
-proc hds_eco_port_skew {aim reach master max_chain slew} {
+proc hds_eco_port_skew {aim reach master max_chain slew {tap_master ""} {tap_reach 0} {tap_delay 0}} {
     set block [ord::get_db_block]
+    set tapped 0
     set dbu   [$block getDbUnitsPerMicron]
     hds_eco_port_registers
     set mean [hds_clock_mean]
@@ -277,6 +286,50 @@ proc hds_eco_port_skew {aim reach master max_chain slew} {
                 set best_error $error
             }
         }
+        if {$best eq "" && $value > $mean + $aim && $tap_master ne ""} {
+            # 2b. A late register with no net in reach: a tap buffer of its
+            # own from the ancestor net of its leaf whose arrival at its
+            # pin nearest the register, plus the tap's delay, lies nearest
+            # the mean, inside the aim
+            set tap ""
+            set tap_error [expr {abs($value - $mean)}]
+            set tap_arrival 0.0
+            for {set net [hds_parent_net $home]} {$net ne ""} {set net [hds_parent_net $net]} {
+                set nearest [hds_nearest_sink $net $pin_x $pin_y]
+                if {$nearest eq "" || [lindex $nearest 1] > $tap_reach} {
+                    continue
+                }
+                set arrival [hds_iterm_arrival [lindex $nearest 0]]
+                if {$arrival eq ""} {
+                    continue
+                }
+                set error [expr {abs($arrival + $tap_delay - $mean)}]
+                if {$error <= $aim && $error < $tap_error} {
+                    set tap $net
+                    set tap_error $error
+                    set tap_arrival $arrival
+                }
+            }
+            if {$tap ne ""} {
+                incr ::hds_port_skew_count
+                set name port_skew_${::hds_eco_round}_$::hds_port_skew_count
+                insert_buffer -buffer_cell $tap_master -load_pins [get_pins [get_full_name $pin]] \
+                    -buffer_name $name -net_name port_skew_net_${::hds_eco_round}_$::hds_port_skew_count \
+                    -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]]
+                set driver [hds_driver [$clock_pin getNet]]
+                if {$driver eq ""} {
+                    utl::error FLW 237 "eco round $::hds_eco_round: port skew, no driver at [$inst getName]/CLK after $name"
+                }
+                set tap_input [[$driver getInst] findITerm A]
+                $tap_input disconnect
+                $tap_input connect $tap
+                incr tapped
+                utl::info FLW 242 [format "eco round %s: port skew, %s from %+.1f ps to a %s tap on %s, predicted %+.1f ps (%.1f ps at the tap point)" \
+                    $::hds_eco_round [$inst getName] [expr {$value - $mean}] $tap_master [$tap getName] \
+                    [expr {$tap_arrival + $tap_delay - $mean}] [expr {$tap_arrival - $mean}]]
+                continue
+            }
+        }
         if {$best eq ""} {
             utl::info FLW 234 [format "eco round %s: port skew, %s at %+.1f ps, no net within %s um inside the aim, kept" \
                 $::hds_eco_round [$inst getName] [expr {$value - $mean}] $reach]
@@ -288,7 +341,7 @@ proc hds_eco_port_skew {aim reach master max_chain slew} {
         utl::info FLW 234 [format "eco round %s: port skew, %s from %+.1f ps to %s, predicted %+.1f ps" \
             $::hds_eco_round [$inst getName] [expr {$value - $mean}] [$best getName] $best_error]
     }
-    utl::info FLW 235 "eco round $::hds_eco_round: port skew, $moved_gates input gates and $moved_registers trunk port registers moved"
+    utl::info FLW 235 "eco round $::hds_eco_round: port skew, $moved_gates input gates and $moved_registers trunk port registers moved, $tapped tapped"
 
     # 3. A port register whose clock pin is over the slew bound (an upper
     # net of the tree, where an earlier round moved it) gets a buffer of
