@@ -127,8 +127,8 @@ foreach net [$block getNets] {
 # delay at FF is taken off.
 # A hold repair buffer (holdN), at the top or inside a unit: the flat
 # block keeps the unit's path in the name (g_extractor[10].u_extractor/
-# hold7817), which a match on the name's start missed until R31, so the
-# trim below saw only the top's buffers
+# hold7817). The trim below matches the name's start, so it sees only
+# the top's buffers; the split uses this.
 proc eco_is_hold_buffer {name} {
     return [regexp {(^|/)hold[0-9]+$} $name]
 }
@@ -155,7 +155,10 @@ proc trim_hold_buffers {margin} {
     foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 2000 -slack_max 0] {
         foreach pin [[$path_end path] pins] {
             set inst [$pin instance]
-            if {$inst eq "NULL" || ![eco_is_hold_buffer [get_name $inst]] ||
+            # Top-level names only: with the units' buffers too (R31's
+            # first fill stage), remove_buffers on the routed block
+            # stopped the stage with GRT-0703 at its first buffer
+            if {$inst eq "NULL" || ![string match hold* [get_name $inst]] ||
                 [get_property $pin direction] ne "output"} {
                 continue
             }
