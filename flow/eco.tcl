@@ -33,6 +33,13 @@ if {$router_violations > 0 && $::env(HDS_ECO) ne "force"} {
     return
 }
 
+# The stage has copied the routed block to 6_1_fill.odb before this hook.
+# A repair that stops with an error would leave that copy, and make
+# would then take the unrepaired block on to the final report: R31's
+# first fill stage stopped in the repair and its rerun went straight to
+# the GDS merge. The copy goes; the repair writes the file at its end.
+file delete [file join $::env(RESULTS_DIR) 6_1_fill.odb]
+
 # ======================================================================
 # Timing summary
 # ======================================================================
