@@ -228,7 +228,10 @@ export HDS_ECO_SPLIT_HOLD       ?= on
 # on slow nets with one or two loads. R26's net from u_map/wire11356
 # had about 124 ohm/um as routed (253 ps of wire on 80 um, 51 fF),
 # against the platform's estimate of 32; 25 um of it reads about 25 ps.
-export HDS_ECO2                  ?= on
+# Off by default since R31: each round routes the whole block again (60
+# to 82 minutes on 12 to 14 threads in R26 to R31), and R31, the build of
+# this flow, ran the first round only. HDS_ECO2 = on runs the second.
+export HDS_ECO2                  ?= off
 export HDS_ECO2_SETUP_MARGIN      = 20
 export HDS_ECO2_FINAL_MARGIN      = 5
 export HDS_ECO2_REPEATER_SPACING  = 25
@@ -239,10 +242,9 @@ export HDS_ECO2_REPEATER          = BUFx4f_ASAP7_75t_L
 # they drive a slew miss, sit on a failing setup path at SS or come from
 # the round's own slew repair (R27's worst path: two repair buffers 63
 # and 73 um from their far loads)
-# The third round is off by default: each round routes the whole block
-# again (70 to 82 minutes on 12 threads in R26 to R30), and a clean
-# build with three rounds takes about 6 h 15 min on 12 threads, against
-# about 5 h with two (R31 ran two). HDS_ECO3 = on runs it.
+# The third round runs only after the second, and is off by default for
+# the same reason (a build with three rounds takes about 6 h 15 min on
+# 12 threads). HDS_ECO3 = on runs it.
 export HDS_ECO3                  ?= off
 export HDS_ECO3_CENTER_LOADS      = 4
 export HDS_ECO3_CENTER_DISTANCE   = 10
