@@ -66,6 +66,9 @@ R27    ff76592      sign-off        -71.6     -1.92    +19.9   --        0      
 R28    bbc550f      sign-off        -26.0     -0.23    +20.2   --        1        11,066       r28_third_round.rst
 R29    d451e00      sign-off        -69.5     -1.47    +2.9    --        0        11,098       r29_port_skew_round.rst
 R30    0f9a6d5      sign-off        -63.8     -1.41    +10.9   --        0        11,129       r29_port_skew_round.rst
+R31    0a222eb      global route    -141.6    --       -40.3   0         --       --           r31_rebuild.rst
+R31    0a222eb      detail route    --        --       --      --        0        --           r31_rebuild.rst
+R31    1a2faa5      sign-off        -55.1     -1.84    -20.8   --        0        11,270       r31_rebuild.rst
 =====  ===========  ==============  ========  =======  ======  ========  =======  ===========  ============================
 
 (m) synthesized area with the 5,969 um2 of macros. R03 was made with
@@ -153,4 +156,7 @@ figures, and its DRC column the one marker of sign-off's routing check
 of R28's routed block, in a scratch session, then the finish stage and
 sign-off on a clone of 2ea9cde; its row gives sign-off's figures (R29
 record). R30 is a fifth round with the step of 0f9a6d5 on a copy of R29's
-block, the same way, signed off with ``--record`` on a clone of d35e8b8.
+block, the same way, signed off with ``--record`` on a clone of d35e8b8. R31 is
+the whole block rebuilt stage by stage in one build folder on an empty
+machine, the clone brought forward between stages to the files of
+1a2faa5 (one repair round), signed off with ``--record`` (R31 record).
