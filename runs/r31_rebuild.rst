@@ -198,6 +198,11 @@ registers' spread 41.6 ps in its own reading: func.sdc, slow corner,
 no derates; sign-off's reading with derates is the one above).
 
 ``make layout-picture PICTURE_PNG=...`` drew doc/images/hds_routed.png
-from R31's final database. Not run: the second and third repair rounds,
-the hand-off views and the drop map of R31 (doc/images/hds_ir_drop.png
-is R30's).
+from R31's final database, and ``make ir-report IR_LABEL=R31`` the drop
+map doc/images/hds_ir_drop.png (VDD 8.61 mV, 1.23%; VSS 12.23 mV,
+1.75%; 12.79 mA on each VDD bump; macro power from the typical view, so
+an estimate). ``make views VIEWS_THREADS=4`` on R31's final database
+printed VIEWS PASS (GDS, LEF, netlists with and without supplies, SPEF
+at three corners, four SDCs, Liberty at SS, TT and FF, each corner in a
+session of its own); only the file list and sizes were read. Not run:
+the second and third repair rounds.

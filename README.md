@@ -99,7 +99,7 @@ parasitics and 5% OCV.
 | Outline | about 1.6:1 at 47% starting utilization | core 231.120 x 144.720 um, 1.597:1, 46.87%; die 235.440 x 149.040 um, 35,090.0 um2 | R15 | met |
 | Signal layers | M1 to M7 (M8, M9 for power) | M2 to M7; every round's whole route ends clean (R31: nine iterations, about 75 minutes on 14 threads; R30: nine, 82 minutes) | R24 to R31 | met |
 | DRC and LVS | no class of error beyond a stock block's | both pass (R24 to R31); sign-off's routing check passes on R29 to R31 (R28 had one M4 marker between VDD and `g_header[0].copy[468]`) | R28 to R30 | met |
-| Static IR drop | 3% at 1.25x full load (2.4% at full load) | R31: VSS 1.75% (12.2 mV), VDD 1.23%; R30: VSS 1.75% (12.2 mV) by the north edge (macro power an estimate); R27 VSS 1.75%, VDD 1.23% | R27, R30 | met (sign-off's drop items pass) |
+| Static IR drop | 3% at 1.25x full load (2.4% at full load) | R31: VSS 1.75% (12.2 mV), VDD 1.23% (`make ir-report IR_LABEL=R31`, the drop map in doc/images); R30: VSS 1.75% (12.2 mV) by the north edge (macro power an estimate); R27 VSS 1.75%, VDD 1.23% | R27, R30, R31 | met (sign-off's drop items pass) |
 | Idle power | at most 15% of full load, at SS 100 C and TT | 7.8% at SS, 4.7% at TT (R31); 8.4% and 4.8% (R30) | R30, R31, `make check-power` | met (not signed off) |
 | Quarter-load power | at most 40% of full load, at SS 100 C and TT | 27.5% at SS, 25.5% at TT (R31); 27.7% and 25.6% (R30) | R30, R31, `make check-power` | met (not signed off) |
 | Logic checks | equivalence, RTL match, structure, crossings, gate simulation | all pass on the final netlist | R15 | met |
@@ -122,7 +122,7 @@ scan stitching and shift, global routing without overflow, detailed
 routing to zero violations, DRC and LVS (R24 to R31), the static drop on
 both rails, setup at TT and FF, and in R30 hold, slew and the clock slew
 at every corner; the hand-off views (`make views VIEWS_THREADS=4` printed
-VIEWS PASS on R30's final database, each corner's Liberty written in a
+VIEWS PASS on R30's and on R31's final databases, each corner's Liberty written in a
 session of its own; only the list of files and their sizes was read) and the power and IR reports (from R27's sign-off run; R30's own
 ratio check gives 8.4% and 4.8% idle, 27.7% and 25.6% quarter load). Open,
 each with a row in [signoff/pending](signoff/pending): setup at SS
