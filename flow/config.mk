@@ -273,6 +273,19 @@ export HDS_ECO_PORT_SKEW_SLEW     = 55
 export HDS_ECO_PORT_SKEW_TAP_BUFFER = BUFx4_ASAP7_75t_L
 export HDS_ECO_PORT_SKEW_TAP_REACH  = 60
 export HDS_ECO_PORT_SKEW_TAP_DELAY  = 40
+# In the later rounds every clock gate of port registers is judged, and
+# a gate's chain is the buffer at its pin behind up to
+# HDS_ECO_PORT_SKEW_CHAIN - 1 of these cells, the sum of whose delays
+# comes nearest the shift that centres its group on the mean
+# (hds_eco_centre_gate in port_skew_eco.tcl)
+export HDS_ECO_PORT_SKEW_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L \
+                                       HB4xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L
+# A gate other than the data inputs' is judged against
+# HDS_ECO_PORT_SKEW_GATE_AIM ps instead, since it clocks unit registers
+# too: on R31's routed block the aim of 30 moved g_extractor[5]'s
+# window gate 35.6 ps earlier for one register 38.7 ps late, on the
+# extractor window paths that miss setup at SS
+export HDS_ECO_PORT_SKEW_GATE_AIM    = 40
 
 # ======================================================================
 # Timing repair on the routed block, and final report

@@ -263,7 +263,8 @@ if {$::env(HDS_ECO_PORT_SKEW) eq "on"} {
     source [file join [file dirname [info script]] port_skew_eco.tcl]
     hds_eco_port_skew $::env(HDS_ECO_PORT_SKEW_AIM) $::env(HDS_ECO_PORT_SKEW_REACH) \
         $::env(HDS_ECO_PORT_SKEW_BUFFER) $::env(HDS_ECO_PORT_SKEW_CHAIN) $::env(HDS_ECO_PORT_SKEW_SLEW) \
-        $::env(HDS_ECO_PORT_SKEW_TAP_BUFFER) $::env(HDS_ECO_PORT_SKEW_TAP_REACH) $::env(HDS_ECO_PORT_SKEW_TAP_DELAY)
+        $::env(HDS_ECO_PORT_SKEW_TAP_BUFFER) $::env(HDS_ECO_PORT_SKEW_TAP_REACH) $::env(HDS_ECO_PORT_SKEW_TAP_DELAY) \
+        $::env(HDS_ECO_PORT_SKEW_DELAY_CELLS) $::env(HDS_ECO_PORT_SKEW_GATE_AIM)
 } elseif {$::env(HDS_ECO_PORT_SKEW) ne "off"} {
     utl::error FLW 236 "eco round $::hds_eco_round: HDS_ECO_PORT_SKEW is $::env(HDS_ECO_PORT_SKEW), not on or off"
 }

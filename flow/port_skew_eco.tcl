@@ -180,7 +180,105 @@ proc hds_eco_port_registers {} {
     set ::hds_input_gates     $gates
 }
 
-proc hds_eco_port_skew {aim reach master max_chain slew {tap_master ""} {tap_reach 0} {tap_delay 0}} {
+# A gate's group centred on the mean by a chain at its clock pin. A
+# single chain buffer of HDS_ECO_PORT_SKEW_BUFFER steps by about 34 ps
+# at SS (R31's step at global route), so that R31's input gate, whose
+# 523 registers sat 74.5 to 31.1 ps ahead of the mean on its routed
+# block (late derate), would end 40.3 ps ahead or 37.3 ps behind with
+# one or two, near the edge of the aim either way. The chain therefore
+# ends in the buffer (master), which gives the gate's pin a clean edge,
+# and has up to max_chain - 1 delay cells ahead of it, chosen from the
+# cells' delays as read at the gate's pin, so that their sum comes
+# nearest the shift that puts the middle of the group on the mean. The
+# shift is read back through the built chain and logged; the chain's
+# nets have no extracted wire until the round's route.
+proc hds_eco_centre_gate {gate_name clock_pin least most aim master max_chain delay_cells} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set target [expr {-($least + $most) / 2.0}]
+    if {$target <= 0 || $least >= -$aim} {
+        utl::info FLW 244 [format "eco round %s: port skew, %s late (%.1f to %.1f ps) and no net in reach, kept" \
+            $::hds_eco_round $gate_name $least $most]
+        return
+    }
+    lassign [$clock_pin getAvgXY] -> x y
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    set pin_name "$gate_name/CLK"
+    # The buffer at the pin, and each cell's delay in its place
+    incr ::hds_port_skew_count
+    set name port_skew_${::hds_eco_round}_$::hds_port_skew_count
+    insert_buffer -buffer_cell $master -load_pins [sta::find_pin $pin_name] \
+        -buffer_name $name -net_name port_skew_net_${::hds_eco_round}_$::hds_port_skew_count -location $location
+    set driver [hds_driver [$clock_pin getNet]]
+    if {$driver eq ""} {
+        utl::error FLW 237 "eco round $::hds_eco_round: port skew, no driver at $pin_name after $name"
+    }
+    set last [$driver getInst]
+    set delays [dict create]
+    foreach cell [concat $delay_cells [list $master]] {
+        replace_cell [get_cells [$last getName]] [lindex [get_lib_cells */$cell] 0]
+        sta::find_timing_cmd 1
+        set first   [hds_iterm_arrival [$last findITerm A]]
+        set arrived [hds_iterm_arrival $clock_pin]
+        if {$first eq "" || $arrived eq ""} {
+            utl::error FLW 237 "eco round $::hds_eco_round: port skew, no arrival through $name as $cell"
+        }
+        dict set delays $cell [expr {$arrived - $first}]
+    }
+    # The master is last in the list, so the buffer stands as it
+    set own [dict get $delays $master]
+    # The delay cells ahead of it: every multiset of up to max_chain - 1
+    # cells, the one whose sum lands nearest the target
+    set best {}
+    set best_error [expr {abs($target - $own)}]
+    set choices [list {}]
+    for {set n 1} {$n < $max_chain} {incr n} {
+        set longer {}
+        foreach choice $choices {
+            set from [expr {[llength $choice] ? [lsearch -exact $delay_cells [lindex $choice end]] : 0}]
+            foreach cell [lrange $delay_cells $from end] {
+                set picked [concat $choice [list $cell]]
+                lappend longer $picked
+                set sum $own
+                foreach c $picked {
+                    set sum [expr {$sum + [dict get $delays $c]}]
+                }
+                if {$most + $sum > $aim} {
+                    continue
+                }
+                if {abs($target - $sum) < $best_error} {
+                    set best $picked
+                    set best_error [expr {abs($target - $sum)}]
+                }
+            }
+        }
+        set choices $longer
+    }
+    set chain [list $last]
+    foreach cell $best {
+        incr ::hds_port_skew_count
+        set name port_skew_${::hds_eco_round}_$::hds_port_skew_count
+        set head [lindex $chain 0]
+        insert_buffer -buffer_cell $cell -load_pins [sta::find_pin "[$head getName]/A"] \
+            -buffer_name $name -net_name port_skew_net_${::hds_eco_round}_$::hds_port_skew_count -location $location
+        set driver [hds_driver [[$head findITerm A] getNet]]
+        if {$driver eq ""} {
+            utl::error FLW 237 "eco round $::hds_eco_round: port skew, no driver at [$head getName]/A after $name"
+        }
+        set chain [linsert $chain 0 [$driver getInst]]
+    }
+    sta::find_timing_cmd 1
+    set first   [hds_iterm_arrival [[lindex $chain 0] findITerm A]]
+    set arrived [hds_iterm_arrival $clock_pin]
+    if {$first eq "" || $arrived eq ""} {
+        utl::error FLW 237 "eco round $::hds_eco_round: port skew, no arrival through the chain at $pin_name"
+    }
+    set shift [expr {$arrived - $first}]
+    utl::info FLW 234 [format "eco round %s: port skew, %s/CLK behind %s and %s (%.1f ps, aimed %.1f), predicted %.1f to %.1f ps" \
+        $::hds_eco_round $gate_name [expr {[llength $best] ? [join $best {, }] : "no delay cell"}] $master $shift $target \
+        [expr {$least + $shift}] [expr {$most + $shift}]]
+}
+
+proc hds_eco_port_skew {aim reach master max_chain slew {tap_master ""} {tap_reach 0} {tap_delay 0} {delay_cells ""} {gate_aim 0}} {
     set block [ord::get_db_block]
     set tapped 0
     set dbu   [$block getDbUnitsPerMicron]
@@ -189,16 +287,29 @@ proc hds_eco_port_skew {aim reach master max_chain slew {tap_master ""} {tap_rea
     set moved_gates 0
     set moved_registers 0
 
-    # 1. Input gates
-    foreach gate_name $::hds_input_gates {
+    # 1. Input gates; with delay cells given, every gate of port registers
+    set gate_names $::hds_input_gates
+    if {$delay_cells ne ""} {
+        set gate_names [dict keys $::hds_port_groups]
+    }
+    foreach gate_name $gate_names {
         set gate      [$block findInst $gate_name]
+        if {$gate eq "NULL"} {
+            utl::error FLW 243 "eco round $::hds_eco_round: port skew, no gate $gate_name"
+        }
         set registers [dict get $::hds_port_groups $gate_name]
         set clock_pin [$gate findITerm CLK]
         set home      [$clock_pin getNet]
         lassign [hds_group_offset $registers $mean] offset least most
         utl::info FLW 232 [format "eco round %s: port skew, %s, %d registers, %.1f to %.1f ps from the mean" \
             $::hds_eco_round $gate_name [llength $registers] $least $most]
-        if {$least >= -$aim && $most <= $aim} {
+        # A gate other than the inputs' is moved only outside gate_aim:
+        # it clocks unit registers too, and moving it shifts their paths
+        set limit $aim
+        if {$gate_name ni $::hds_input_gates && $gate_aim > 0} {
+            set limit $gate_aim
+        }
+        if {$least >= -$limit && $most <= $limit} {
             continue
         }
         set now [hds_iterm_arrival $clock_pin]
@@ -212,7 +323,7 @@ proc hds_eco_port_skew {aim reach master max_chain slew {tap_master ""} {tap_rea
         foreach candidate [hds_arrivals_in_reach $home $gate_x $gate_y $reach $slew] {
             lassign $candidate net arrival
             set shift [expr {$arrival - $now}]
-            if {$least + $shift < -$aim || $most + $shift > $aim} {
+            if {$least + $shift < -$limit || $most + $shift > $limit} {
                 continue
             }
             if {$best eq "" || $shift < $best_shift} {
@@ -233,12 +344,17 @@ proc hds_eco_port_skew {aim reach master max_chain slew {tap_master ""} {tap_rea
         # in series at the gate's clock pin delay the group instead. The
         # shift is read as the chain's own delay, since the changed net
         # lost its extracted wire.
+        if {$delay_cells ne ""} {
+            hds_eco_centre_gate $gate_name $clock_pin $least $most $limit $master $max_chain $delay_cells
+            incr moved_gates
+            continue
+        }
         lassign [$clock_pin getAvgXY] -> x y
         set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
         set chain {}
         set shift 0.0
-        while {$least + $shift < -$aim && [llength $chain] < $max_chain} {
-            if {[llength $chain] > 0 && $most + $shift + $shift / [llength $chain] > $aim} {
+        while {$least + $shift < -$limit && [llength $chain] < $max_chain} {
+            if {[llength $chain] > 0 && $most + $shift + $shift / [llength $chain] > $limit} {
                 break
             }
             incr ::hds_port_skew_count

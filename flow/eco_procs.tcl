@@ -1,0 +1,370 @@
+# ----------------------------------------------------------------------
+# eco_procs.tcl: procedures of the routed-block repair
+# ----------------------------------------------------------------------
+#
+# Sourced by eco.tcl, the repair in the fill stage, and by
+# eco_resume.tcl, which runs a later round on a block that the stage
+# has already repaired. eco_round2.tcl uses them too.
+
+# Extraction drops the router's patches from the database, so the
+# routed block is extracted in a session of its own, and this one only
+# once its result is written
+proc eco_extract {database name} {
+    set spef   [file join $::env(RESULTS_DIR) $name.spef]
+    set script [file join $::env(RESULTS_DIR) $name.tcl]
+    set file   [open $script w]
+    puts $file "read_db $database"
+    puts $file "define_process_corner -ext_model_index 0 X"
+    puts $file "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+    puts $file "write_spef $spef"
+    close $file
+    exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $script >@ stdout 2>@ stderr
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+}
+
+proc eco_setup {label} {
+    set scene [sta::find_scene slow]
+    set slack [sta::worst_slack_scene $scene max]
+    utl::info FLW 171 [format "eco %s: setup at SS %.1f ps (TNS %.3f ns), functional mode" \
+        $label [expr {$slack * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}]]
+    return [expr {$slack < 0}]
+}
+
+proc eco_hold {label} {
+    set scene [sta::find_scene fast]
+    set slack [sta::worst_slack_scene $scene min]
+    utl::info FLW 175 [format "eco %s: hold at FF %.1f ps (TNS %.3f ns), test controls free" \
+        $label [expr {$slack * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]]
+    return [expr {$slack < 0}]
+}
+
+proc eco_electrical {label} {
+    set slew [sta::max_slew_violation_count]
+    set cap  [sta::max_capacitance_violation_count]
+    utl::info FLW 174 "eco $label: $slew slew and $cap capacitance violations, test controls free"
+    return [expr {$slew > 0 || $cap > 0}]
+}
+
+# Hold repair before routing leaves chains of buffers on paths that no
+# longer need all of them, and each costs about 65 ps at SS. A hold
+# buffer on a failing setup path goes when the hold slack through its
+# output, with the test controls free, keeps the margin once its own
+# delay at FF is taken off.
+# A hold repair buffer (holdN), at the top or inside a unit: the flat
+# block keeps the unit's path in the name (g_extractor[10].u_extractor/
+# hold7817). The trim below matches the name's start, so it sees only
+# the top's buffers; the split uses this.
+proc eco_is_hold_buffer {name} {
+    return [regexp {(^|/)hold[0-9]+$} $name]
+}
+
+# A buffer's delay on the early arrivals (the later of its two edges),
+# or "" where an edge has no arrival
+proc eco_buffer_delay_min {name} {
+    set input  [get_pins $name/A]
+    set output [get_pins $name/Y]
+    set delay ""
+    foreach edge {rise fall} {
+        set late  [get_property $output arrival_min_$edge]
+        set early [get_property $input arrival_min_$edge]
+        if {[string is double -strict $late] && [string is double -strict $early] &&
+            abs($late) < 1e6 && abs($early) < 1e6} {
+            set delay [expr {$delay eq "" ? $late - $early : max($delay, $late - $early)}]
+        }
+    }
+    return $delay
+}
+
+proc trim_hold_buffers {margin} {
+    set candidates {}
+    foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 2000 -slack_max 0] {
+        foreach pin [[$path_end path] pins] {
+            set inst [$pin instance]
+            # Top-level names only: with the units' buffers too (R31's
+            # first fill stage), remove_buffers on the routed block
+            # stopped the stage with GRT-0703 at its first buffer
+            if {$inst eq "NULL" || ![string match hold* [get_name $inst]] ||
+                [get_property $pin direction] ne "output"} {
+                continue
+            }
+            dict set candidates [get_full_name $inst] 1
+        }
+    }
+    test_controls_free
+    set removed 0
+    foreach name [dict keys $candidates] {
+        set cells [get_cells -quiet $name]
+        if {[llength $cells] != 1} {
+            continue
+        }
+        set output [get_pins $name/Y]
+        set delay  [eco_buffer_delay_min $name]
+        set slack [get_property $output slack_min]
+        if {$delay eq "" || ![string is double -strict $slack] || $slack - $delay < $margin} {
+            continue
+        }
+        remove_buffers $cells
+        incr removed
+    }
+    utl::info FLW 176 "eco: $removed of [dict size $candidates] hold buffers on failing setup paths removed"
+    functional_mode
+}
+
+# A hold buffer that serves several loads delays them all, and the hold
+# repair puts it at the driver. On R31's tree database the repair's
+# HB4xp67 hold7817 at g_extractor[10].u_extractor/s4_valid/QN fed 11 of
+# its 15 loads: window[2]/SI, which needs it at FF (the window registers,
+# three clock gates deep, are clocked 118 ps after s4_valid at FF and 28
+# ps before it at SS), and the pass-1 select inverter _1532_ on every
+# window path, where it took 205 ps of the -149.7 ps setup path at SS
+# (placement parasitics). Each load of a hold buffer on a path under
+# the setup margin at SS goes back to the buffer's input net when its
+# hold slack, with the test controls free, keeps the hold margin once
+# the buffer's own delay at FF is taken off. Loads that are hold buffers
+# stay, and so does every load of a buffer that would be left with none
+# (trim_hold_buffers judges those). The moved pins' nets lose their
+# extracted wires and are routed again with the round.
+proc eco_split_hold_buffers {setup_margin hold_margin} {
+    functional_mode
+    set candidates [dict create]
+    foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 5000 \
+                          -endpoint_path_count 1 -slack_max $setup_margin] {
+        foreach pin [[$path_end path] pins] {
+            set inst [$pin instance]
+            if {$inst eq "NULL" || $inst eq "" || ![eco_is_hold_buffer [get_name $inst]] ||
+                [get_property $pin direction] ne "output"} {
+                continue
+            }
+            dict set candidates [get_full_name $inst] 1
+        }
+    }
+    # Setup slack of each load, in the functional mode
+    set critical [dict create]
+    foreach name [dict keys $candidates] {
+        set loads {}
+        foreach pin [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction == input"] {
+            set slack [get_property $pin slack_max]
+            if {[string is double -strict $slack] && $slack < $setup_margin} {
+                lappend loads [get_full_name $pin]
+            }
+        }
+        dict set critical $name $loads
+    }
+    test_controls_free
+    set block [ord::get_db_block]
+    set split 0
+    set moved 0
+    foreach name [dict keys $candidates] {
+        set delay [eco_buffer_delay_min $name]
+        if {$delay eq ""} {
+            continue
+        }
+        # The reader's name escapes the brackets, so the cell is found
+        # through the timer
+        set inst     [sta::sta_to_db_inst [get_cells $name]]
+        set in_net   [[$inst findITerm A] getNet]
+        set out_net  [[$inst findITerm Y] getNet]
+        set loads    0
+        foreach iterm [$out_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        set movable {}
+        foreach load [dict get $critical $name] {
+            set pin [get_pins $load]
+            if {[eco_is_hold_buffer [get_name [$pin instance]]]} {
+                continue
+            }
+            set hold [get_property $pin slack_min]
+            if {[string is double -strict $hold] && $hold - $delay >= $hold_margin} {
+                lappend movable [sta::sta_to_db_pin $pin]
+            }
+        }
+        if {[llength $movable] == 0 || [llength $movable] >= $loads} {
+            continue
+        }
+        foreach iterm $movable {
+            $iterm disconnect
+            $iterm connect $in_net
+        }
+        incr split
+        incr moved [llength $movable]
+    }
+    utl::info FLW 240 "eco: $moved loads of $split hold buffers on setup paths under $setup_margin ps moved to the buffers' inputs ([dict size $candidates] buffers read)"
+    functional_mode
+}
+
+# Setup, first by threshold: each LVT cell on a path that misses setup
+# at SS, or keeps less than the margin, is swapped for its SLVT twin,
+# and the paths are timed again, up to four rounds. The swap moves no
+# pin, so these cells keep their wires. Cells with a pin on a clock net
+# (the tree, its gates and the registers) are left alone, since they
+# set the tree's balance.
+proc eco_vt_swap {margin} {
+    set swapped 0
+    for {set round 0} {$round < 4} {incr round} {
+        set cells [dict create]
+        foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 2000 \
+                              -endpoint_path_count 1 -slack_max $margin] {
+            foreach pin [[$path_end path] pins] {
+                set inst [$pin instance]
+                if {$inst eq "NULL" || $inst eq ""} {
+                    continue
+                }
+                # A pin of a module's boundary has no cell
+                set db_inst [sta::sta_to_db_inst $inst]
+                if {$db_inst eq "NULL" || $db_inst eq ""} {
+                    continue
+                }
+                set master  [[$db_inst getMaster] getName]
+                if {![string match *_ASAP7_75t_L $master]} {
+                    continue
+                }
+                set clocked 0
+                foreach iterm [$db_inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                        set clocked 1
+                    }
+                }
+                if {!$clocked} {
+                    dict set cells [get_full_name $inst] $inst
+                }
+            }
+        }
+        if {[dict size $cells] == 0} {
+            break
+        }
+        foreach inst [dict values $cells] {
+            set master [[[sta::sta_to_db_inst $inst] getMaster] getName]
+            set twin [lindex [get_lib_cells -quiet */[string range $master 0 end-1]SL] 0]
+            if {$twin eq ""} {
+                continue
+            }
+            replace_cell $inst $twin
+            incr swapped
+        }
+    }
+    utl::info FLW 189 "eco: $swapped cells on setup paths swapped for their SLVT twins"
+}
+
+# Clock leaves. In R24, sign-off found 92.1 ps of clock slew at TT
+# (limit 60) on the six registers of one leaf net of map descriptor
+# clock 3, whose BUFx8 stood beside its dummy load 20 um from them: the
+# leaf's wire had 3.1 kOhm in all. A leaf net with a register clock pin
+# over the given slew at SS has its driver, and the dummy loads beside
+# it, moved to the centre of its registers; the tree above it then
+# drives the longer wire. This runs before the data repairs, so that
+# they time the clock as moved.
+proc eco_clock_leaves {limit} {
+    set block [ord::get_db_block]
+    set leaves [dict create]
+    foreach pin [all_registers -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew] || $slew <= $limit} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || $iterm eq "" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        dict set leaves [[$iterm getNet] getName] [$iterm getNet]
+    }
+    set moved 0
+    foreach net [dict values $leaves] {
+        set driver ""
+        set sinks {}
+        set loads {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal]} {
+                set driver $inst
+            } elseif {[[$inst getMaster] isSequential]} {
+                lappend sinks $iterm
+            } else {
+                # A dummy load: a cell whose output drives nothing
+                set open 1
+                foreach other [$inst getITerms] {
+                    if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+                        set open 0
+                    }
+                }
+                if {$open} {
+                    lappend loads $inst
+                }
+            }
+        }
+        if {$driver eq "" || [llength $sinks] == 0} {
+            continue
+        }
+        set sx 0
+        set sy 0
+        foreach iterm $sinks {
+            lassign [$iterm getAvgXY] - x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+        }
+        set cx [expr {round($sx / [llength $sinks])}]
+        set cy [expr {round($sy / [llength $sinks])}]
+        lassign [[$driver findITerm Y] getAvgXY] - dx dy
+        foreach inst [concat [list $driver] $loads] {
+            set location [$inst getLocation]
+            $inst setLocation [expr {[lindex $location 0] + $cx - $dx}] [expr {[lindex $location 1] + $cy - $dy}]
+            $inst setPlacementStatus PLACED
+            incr moved
+        }
+        utl::info FLW 190 [format "eco: clock leaf %s: driver %s moved %.1f um to its %d registers" \
+            [$net getName] [$driver getName] \
+            [expr {(abs($cx - $dx) + abs($cy - $dy)) / double([$block getDbUnitsPerMicron])}] [llength $sinks]]
+    }
+    utl::info FLW 215 "eco: [dict size $leaves] clock leaves over [format %.0f $limit] ps at SS, $moved cells moved"
+}
+
+# Cells that the repair left as they were stay where they are: they are
+# locked while the placer legalises, so only new and resized cells move.
+proc eco_unchanged {inst} {
+    upvar before before
+    set name [$inst getName]
+    return [expr {[dict exists $before $name] && [dict get $before $name] eq
+        [list [hds_footprint [[$inst getMaster] getName]] [$inst getLocation] [$inst getOrient]]}]
+}
+
+# The router can stop with DRT-1231 (a pin without an access point) on
+# a cell that the repair did not touch, beside one that it placed: in
+# R23's first trial, at u_realigner/stage2_data[287]/SE. The wires of
+# every net of that cell and of the cells within 0.5 um of it are then
+# removed too, and the router runs again, at most eight times.
+proc eco_release_around {inst_name} {
+    set block [ord::get_db_block]
+    # The router prints the name as the netlist escapes it
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+        utl::error FLW 185 "eco: no cell $inst_name to route around"
+    }
+    set reach [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
+    set box   [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    set released 0
+    foreach other [$block getInsts] {
+        set b [$other getBBox]
+        if {[$b xMax] < $x0 || [$b xMin] > $x1 || [$b yMax] < $y0 || [$b yMin] > $y1} {
+            continue
+        }
+        foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr released
+            }
+        }
+    }
+    utl::info FLW 186 "eco: wires of $released more nets around $inst_name removed"
+}
