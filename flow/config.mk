@@ -278,8 +278,12 @@ export HDS_ECO_PORT_SKEW_TAP_DELAY  = 40
 # HDS_ECO_PORT_SKEW_CHAIN - 1 of these cells, the sum of whose delays
 # comes nearest the shift that centres its group on the mean
 # (hds_eco_centre_gate in port_skew_eco.tcl)
+# The buffers give the finer steps: on R31's routed block, with the
+# delay cells and BUFx2 alone, the input gate's chain came out as two
+# BUFx2 at 42.4 ps where 52.8 was aimed
 export HDS_ECO_PORT_SKEW_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L \
-                                       HB4xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L
+                                       HB4xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L \
+                                       BUFx4_ASAP7_75t_L
 # A gate other than the data inputs' is judged against
 # HDS_ECO_PORT_SKEW_GATE_AIM ps instead, since it clocks unit registers
 # too: on R31's routed block the aim of 30 moved g_extractor[5]'s

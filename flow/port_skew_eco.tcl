@@ -226,6 +226,11 @@ proc hds_eco_centre_gate {gate_name clock_pin least most aim master max_chain de
     }
     # The master is last in the list, so the buffer stands as it
     set own [dict get $delays $master]
+    set read {}
+    dict for {cell delay} $delays {
+        lappend read [format "%s %.1f" $cell $delay]
+    }
+    utl::info FLW 244 "eco round $::hds_eco_round: port skew, delays read at $pin_name (ps): [join $read {, }]"
     # The delay cells ahead of it: every multiset of up to max_chain - 1
     # cells, the one whose sum lands nearest the target
     set best {}
