@@ -198,7 +198,7 @@ proc hds_eco_centre_gate {gate_name clock_pin least most aim master max_chain de
     if {$target <= 0 || $least >= -$aim} {
         utl::info FLW 244 [format "eco round %s: port skew, %s late (%.1f to %.1f ps) and no net in reach, kept" \
             $::hds_eco_round $gate_name $least $most]
-        return
+        return 0
     }
     lassign [$clock_pin getAvgXY] -> x y
     set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
@@ -258,6 +258,15 @@ proc hds_eco_centre_gate {gate_name clock_pin least most aim master max_chain de
         }
         set choices $longer
     }
+    # No chain at all, where the buffer alone already overshoots: it is
+    # taken out again (R32's input gate, 30.5 ps ahead to 10.9 ps behind
+    # after round 2, would have got 24 ps for a target of 9.8)
+    if {abs($target) <= $best_error} {
+        remove_buffers [get_cells [$last getName]]
+        utl::info FLW 244 [format "eco round %s: port skew, %s kept, %.1f to %.1f ps: the buffer alone (%.1f ps) overshoots the %.1f ps aimed" \
+            $::hds_eco_round $gate_name $least $most $own $target]
+        return 0
+    }
     set chain [list $last]
     foreach cell $best {
         incr ::hds_port_skew_count
@@ -281,6 +290,7 @@ proc hds_eco_centre_gate {gate_name clock_pin least most aim master max_chain de
     utl::info FLW 234 [format "eco round %s: port skew, %s/CLK behind %s and %s (%.1f ps, aimed %.1f), predicted %.1f to %.1f ps" \
         $::hds_eco_round $gate_name [expr {[llength $best] ? [join $best {, }] : "no delay cell"}] $master $shift $target \
         [expr {$least + $shift}] [expr {$most + $shift}]]
+    return 1
 }
 
 proc hds_eco_port_skew {aim reach master max_chain slew {tap_master ""} {tap_reach 0} {tap_delay 0} {delay_cells ""} {gate_aim 0}} {
@@ -350,8 +360,7 @@ proc hds_eco_port_skew {aim reach master max_chain slew {tap_master ""} {tap_rea
         # shift is read as the chain's own delay, since the changed net
         # lost its extracted wire.
         if {$delay_cells ne ""} {
-            hds_eco_centre_gate $gate_name $clock_pin $least $most $limit $master $max_chain $delay_cells
-            incr moved_gates
+            incr moved_gates [hds_eco_centre_gate $gate_name $clock_pin $least $most $limit $master $max_chain $delay_cells]
             continue
         }
         lassign [$clock_pin getAvgXY] -> x y

@@ -211,7 +211,12 @@ checks are:
 
 `make flow-detail-place` runs the placement alone, `make flow-grt` the
 build up to global route and its repair, and `make layout-picture` draws
-the picture above.
+the picture above. The fill stage runs the repair's first round, and the
+later ones with `HDS_ECO2=on` (and `HDS_ECO3=on`); `make flow-eco-resume
+ECO_ROUND=2` (or 3) runs one later round in a session of its own on the
+block that the stage wrote (`flow/eco_resume.tcl`, which keeps that block
+as `6_1_fill_before2.odb` and starts from it again on a rerun), and
+`make signoff` then takes the new block on from the final stage.
 
 The hand-off and report targets work on the final database of a build:
 
