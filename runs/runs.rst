@@ -69,6 +69,7 @@ R30    0f9a6d5      sign-off        -63.8     -1.41    +10.9   --        0      
 R31    0a222eb      global route    -141.6    --       -40.3   0         --       --           r31_rebuild.rst
 R31    0a222eb      detail route    --        --       --      --        0        --           r31_rebuild.rst
 R31    1a2faa5      sign-off        -55.1     -1.84    -20.8   --        0        11,270       r31_rebuild.rst
+R32    34af4ec      sign-off        -46.9     -0.73    -2.1    --        0        11,283       r32_resumed_round.rst
 =====  ===========  ==============  ========  =======  ======  ========  =======  ===========  ============================
 
 (m) synthesized area with the 5,969 um2 of macros. R03 was made with
@@ -159,4 +160,7 @@ record). R30 is a fifth round with the step of 0f9a6d5 on a copy of R29's
 block, the same way, signed off with ``--record`` on a clone of d35e8b8. R31 is
 the whole block rebuilt stage by stage in one build folder on an empty
 machine, the clone brought forward between stages to the files of
-1a2faa5 (one repair round), signed off with ``--record`` (R31 record).
+1a2faa5 (one repair round), signed off with ``--record`` (R31 record). R32 is a
+second repair round on R31's block, run on its own with ``make
+flow-eco-resume ECO_ROUND=2`` in R31's clone brought forward to 34af4ec,
+then the final stage and sign-off with ``--record`` (R32 record).
