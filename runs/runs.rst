@@ -70,6 +70,7 @@ R31    0a222eb      global route    -141.6    --       -40.3   0         --     
 R31    0a222eb      detail route    --        --       --      --        0        --           r31_rebuild.rst
 R31    1a2faa5      sign-off        -55.1     -1.84    -20.8   --        0        11,270       r31_rebuild.rst
 R32    34af4ec      sign-off        -46.9     -0.73    -2.1    --        0        11,283       r32_resumed_round.rst
+R33    37ef40d      sign-off        -55.3     -0.76    +1.6    --        0        11,291       r33_split_round.rst
 =====  ===========  ==============  ========  =======  ======  ========  =======  ===========  ============================
 
 (m) synthesized area with the 5,969 um2 of macros. R03 was made with
@@ -163,4 +164,7 @@ machine, the clone brought forward between stages to the files of
 1a2faa5 (one repair round), signed off with ``--record`` (R31 record). R32 is a
 second repair round on R31's block, run on its own with ``make
 flow-eco-resume ECO_ROUND=2`` in R31's clone brought forward to 34af4ec,
-then the final stage and sign-off with ``--record`` (R32 record).
+then the final stage and sign-off with ``--record`` (R32 record). R33 is a
+third round on R32's block, with the wide-net split of 37ef40d, run the
+same way (``ECO_ROUND=3``), signed off with ``--record`` on the clone at
+2972d9a (R33 record).

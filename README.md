@@ -13,9 +13,9 @@ TAP are part of the block. It is one flat level in ASAP7, clocked at
 1.2 GHz, with about 62,000 standard cells at synthesis and nine fakeram
 macros.
 
-![hds routed, run R31](doc/images/hds_routed.png)
+![hds routed, run R33](doc/images/hds_routed.png)
 
-The picture shows the routed and repaired block of run R31, drawn by
+The picture shows the routed and repaired block of run R33, drawn by
 `make layout-picture` from its final database without fill, taps and the
 supply mesh: the eight map macros as four facing pairs along the north edge
 with the rule table at the east end, the four extractor groups under them,
@@ -29,18 +29,22 @@ FLOW_THREADS=14 SIGNOFF_RUN_ARGS=--record` on a clean checkout of commit
 e63e2c8), whose verdict was SIGNOFF FAIL with routing, DRC, LVS, slack,
 clocks, electrical and IR open.
 
-The latest build is run R31 ([record](runs/r31_rebuild.rst)): every
-stage from synthesis to sign-off in one build folder on a machine whose
-build folders were empty, in a clone brought forward between stages to
-the files of commit 1a2faa5 (so not a single clean checkout), with one
-repair round, signed off with `--record` (runs/signoff.csv holds its
-figures). Its verdict is SIGNOFF FAIL (25 passed; failed: electrical;
-open: slack, clocks): setup at SS -55.1 ps on 85 extractor endpoints,
-hold -20.8 ps at SS and -19.9 ps at FF on 10 endpoints, slew over 320 ps
-on 41 to 83 pins, and port skew 68.1 ps at SS on 491 of 1,594 port
-registers; routing, DRC, LVS, IR (VSS 1.75%) and the clock slew at TT
-(50.7 ps) pass. The build took about 4 h 40 min on 12 to 14 threads,
-with one fill stage stopped and run again (R31 record).
+The latest build is run R33 ([record](runs/r33_split_round.rst)): run
+R31's build ([record](runs/r31_rebuild.rst): every stage from synthesis
+to the first repair round in one build folder, in a clone brought
+forward between stages, so not a single clean checkout), followed by a
+second repair round (R32, [record](runs/r32_resumed_round.rst)) and a
+third (R33), each run on its own with `make flow-eco-resume`, and
+signed off with `--record` (runs/signoff.csv holds R33's figures). Its
+verdict is SIGNOFF OPEN (26 passed; open: slack, electrical; no check
+failed): setup at SS -55.3 ps on 26 endpoints (extractor window paths
+behind a 64-load select buffer that the round's slew repair put in) and
+slew over 320 ps on 48 to 53 pins on that net; hold is met at every
+corner (FF +1.6 ps), port skew at every corner (SS 36.7 ps against
+41.7), and routing, DRC, LVS, IR (VSS 1.75%) and the clock slew at TT
+(50.2 ps) pass. R32 had setup at SS -46.9 ps and 154 slew misses at FF;
+each round's whole route moved setup at SS by 40 to 90 ps from the
+estimate that the round's edits were chosen on.
 
 Since R24 the routed-block repair had gained rounds timed on extracted
 parasitics, each run as a scratch session on a copy of the previous
@@ -85,23 +89,23 @@ parasitics and 5% OCV.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup in func at SS | 1.2 GHz (833 ps), 5% OCV, 25 ps uncertainty | R31: WNS -55.1 ps, 85 endpoints, TNS -1.84 ns (`g_extractor[4].u_extractor/s4_valid` to `window[15]`); R30: WNS -63.8 ps, 46 endpoints, TNS -1.41 ns; R29: -69.5 ps, 44 endpoints; R28: -26.0 ps, 23 endpoints, TNS -0.23 ns (`g_extractor[6].u_extractor/s4_valid` to `window[17]` in all three); R24: -123.2 ps, 367 endpoints | R24, R28 to R31 | open |
-| Setup at TT and FF | 833 ps | R31: TT +119.1 ps, FF +183.3 ps; R30: TT +104.4 ps, FF +185.9 ps; R28: TT +133.6 ps, FF +191.6 ps | R28, R30, R31 | met |
-| Hold | 8 ps uncertainty | R31: SS -20.8 ps (2 endpoints), TT -17.3 ps (2), FF -19.9 ps (10), `u_realigner/hdr_beat[65]` to `g_header[2].copy[65]`; R30: SS +10.9 ps, TT +7.9 ps, FF +3.0 ps in every mode; R29: FF -9.9 ps on 5 endpoints; R28: FF +6.6 ps | R28 to R31 | open in R31, met in R30 |
+| Core clock, setup in func at SS | 1.2 GHz (833 ps), 5% OCV, 25 ps uncertainty | R33: WNS -55.3 ps, 26 endpoints, TNS -0.76 ns (`g_extractor[6].u_extractor/s4_valid` to `window[17]`); R32: -46.9 ps, 22 endpoints, TNS -0.73 ns (`g_extractor[4]`); R31: -55.1 ps, 85 endpoints, TNS -1.84 ns; R30: -63.8 ps; R28: -26.0 ps, 23 endpoints; R24: -123.2 ps, 367 endpoints | R24, R28 to R33 | open |
+| Setup at TT and FF | 833 ps | R33: TT +102.2 ps, FF +173.8 ps; R32: TT +126.7 ps, FF +207.0 ps; R31: TT +119.1 ps, FF +183.3 ps | R28 to R33 | met |
+| Hold | 8 ps uncertainty | R33: SS +12.9 ps, TT +10.9 ps, FF +1.6 ps in every mode; R32: FF -2.1 ps on one endpoint; R31: SS -20.8 ps, FF -19.9 ps (10); R30: FF +3.0 ps | R28 to R33 | met in R33 |
 | Shift, capture, mbist modes | 100 MHz shift, 1.2 GHz capture | hold met in all; capture and mbist setup as func | R30 | open (setup at SS) |
-| Port registers | within 5% of the period (41.7 ps) of the mean clock arrival | R31: 491 over at SS, 68.1 ps (the input gate's registers early), TT 61.2 ps, FF 58.8 ps; R30: 12 of 1,594 over at SS, 53.2 ps (`u_ingress/ev_stray`), met at TT (39.4 ps) and FF (37.1 ps); R29: 6 over at SS, 47.6 ps; R28: 464 over at SS, 95.6 ps | R28 to R31 | open |
-| Clock tree | built by script, macros on the register tree, clock slew 60 ps | R31: clock slew at TT 50.7 ps; R30: clock slew at TT 41.9 ps, met (R29 88.7 ps on the 11 pins that the port-skew step moved to upper nets); clk latency 654.2 ps mean at SS (R30) | R28 to R30 | met in R30 |
-| Slew and capacitance | Liberty's and 320 ps | R31: 41 pins over at SS, 50 at TT, 83 at FF (worst 387.2 ps at FF, `clone10854/A`), no capacitance miss; R30: met at every corner (worst 319.4 ps at FF, `g_extractor[13].u_extractor/_1525_/A`); R29 11 pins at FF; no capacitance miss | R29 to R31 | open in R31, met in R30 |
+| Port registers | within 5% of the period (41.7 ps) of the mean clock arrival | R33: 0 of 1,594 over, SS 36.7 ps (`u_realigner/hdr_beat[353]`), TT 27.2 ps, FF 28.1 ps; R32: SS 36.6, TT 25.7, FF 26.6 ps; R31: 491 over at SS, 68.1 ps; R30: 12 over at SS, 53.2 ps | R28 to R33 | met in R32 and R33 |
+| Clock tree | built by script, macros on the register tree, clock slew 60 ps | R33: clock slew at TT 50.2 ps; R32: 49.1 ps; R31: 50.7 ps; clk latency 685.9 ps mean at SS (R33) | R28 to R33 | met |
+| Slew and capacitance | Liberty's and 320 ps | R33: 48 pins over at SS, 51 at TT, 53 at FF (worst 410.2 ps at FF, `g_extractor[6].u_extractor/_1787_/A`); R32: 79, 103, 154; R31: 41, 50, 83; R30: met at every corner; no capacitance miss | R29 to R33 | open in R33, met in R30 |
 | Line rate | 100% of minimum packets | 100% | bench `workload` | met in RTL and gate simulation |
 | First beat in to first beat out | at most 12 cycles | 10 cycles | every bench run | met in RTL and gate simulation |
 | Cells | about 50,000 | 61,872 at synthesis, 73,778 placed (fill and taps aside); 62,657 at synthesis with AO221x1, OAI22x1 and OA33x2 left out | R15; R19 | 24% (R19 25%) over at synthesis; 16 extractors is the smallest count allowed |
-| SLVT share | at most 28% of cells | 0.77% (R31, one round); 3.85% (R30, five rounds) | R30, R31, `make check-slvt` | met |
+| SLVT share | at most 28% of cells | 1.99% (R33); 1.85% (R32); 0.77% (R31, one round); 3.85% (R30, five rounds) | R30 to R33, `make check-slvt` | met |
 | Outline | about 1.6:1 at 47% starting utilization | core 231.120 x 144.720 um, 1.597:1, 46.87%; die 235.440 x 149.040 um, 35,090.0 um2 | R15 | met |
-| Signal layers | M1 to M7 (M8, M9 for power) | M2 to M7; every round's whole route ends clean (R31: nine iterations, about 75 minutes on 14 threads; R30: nine, 82 minutes) | R24 to R31 | met |
-| DRC and LVS | no class of error beyond a stock block's | both pass (R24 to R31); sign-off's routing check passes on R29 to R31 (R28 had one M4 marker between VDD and `g_header[0].copy[468]`) | R28 to R30 | met |
-| Static IR drop | 3% at 1.25x full load (2.4% at full load) | R31: VSS 1.75% (12.2 mV), VDD 1.23% (`make ir-report IR_LABEL=R31`, the drop map in doc/images); R30: VSS 1.75% (12.2 mV) by the north edge (macro power an estimate); R27 VSS 1.75%, VDD 1.23% | R27, R30, R31 | met (sign-off's drop items pass) |
-| Idle power | at most 15% of full load, at SS 100 C and TT | 7.8% at SS, 4.7% at TT (R31); 8.4% and 4.8% (R30) | R30, R31, `make check-power` | met (not signed off) |
-| Quarter-load power | at most 40% of full load, at SS 100 C and TT | 27.5% at SS, 25.5% at TT (R31); 27.7% and 25.6% (R30) | R30, R31, `make check-power` | met (not signed off) |
+| Signal layers | M1 to M7 (M8, M9 for power) | M2 to M7; every round's whole route ends clean (R33: nine iterations, 78 minutes on 12 threads; R32: eight, 77 minutes on 14; R31: nine, about 75 minutes) | R24 to R33 | met |
+| DRC and LVS | no class of error beyond a stock block's | both pass (R24 to R33); sign-off's routing check passes on R29 to R33 (R28 had one M4 marker between VDD and `g_header[0].copy[468]`) | R28 to R33 | met |
+| Static IR drop | 3% at 1.25x full load (2.4% at full load) | R33: VSS 1.75% (12.2 mV), sign-off's drop items; R31: VSS 1.75% (12.2 mV), VDD 1.23% (`make ir-report IR_LABEL=R31`, the drop map in doc/images); R30: VSS 1.75% by the north edge (macro power an estimate) | R27, R30, R31, R33 | met (sign-off's drop items pass) |
+| Idle power | at most 15% of full load, at SS 100 C and TT | 8.1% at SS, 4.7% at TT (R33); 8.0% and 4.7% (R32); 7.8% and 4.7% (R31) | R30 to R33, `make check-power` | met (not signed off) |
+| Quarter-load power | at most 40% of full load, at SS 100 C and TT | 27.6% at SS, 25.5% at TT (R33 and R32); 27.5% and 25.5% (R31) | R30 to R33, `make check-power` | met (not signed off) |
 | Logic checks | equivalence, RTL match, structure, crossings, gate simulation | all pass on the final netlist | R15 | met |
 | Scan | 16 chains, shift through every chain | 16 chains, 18,486 bits shifted with no error | R15, `make check-scanshift` | met |
 | Four-state reset | no control output unknown after reset | 11 outputs known in 600 samples | `make check-fourstate` | met in RTL simulation |
@@ -119,24 +123,23 @@ Closed: the specification and interface documents, the review table, the
 reference model, the frozen RTL and the frozen outline, the bench with its
 mutant and coverage scores on three draws, constraints for the four modes,
 scan stitching and shift, global routing without overflow, detailed
-routing to zero violations, DRC and LVS (R24 to R31), the static drop on
-both rails, setup at TT and FF, and in R30 hold, slew and the clock slew
-at every corner; the hand-off views (`make views VIEWS_THREADS=4` printed
-VIEWS PASS on R30's and on R31's final databases, each corner's Liberty written in a
-session of its own; only the list of files and their sizes was read) and the power and IR reports (from R27's sign-off run; R30's own
-ratio check gives 8.4% and 4.8% idle, 27.7% and 25.6% quarter load). Open,
-each with a row in [signoff/pending](signoff/pending): setup at SS
-(extractor window paths: R31 -55.1 ps, R30 -63.8 ps; the window
-registers, three clock gates deep, are clocked 118 ps after the select
-register at FF and 28 ps before it at SS, and hold cells on the select
-stem cost setup: the repair's split of such buffers is new in R31), hold
-and slew in R31 (which ran no second round; met in R30), and port skew
-(R31: the input gate's registers 68.1 ps early at SS, since the global
-route that the step at global route read was replaced when the stage
-routed the whole block again; R30: 12 trunk port registers 46 to 53 ps
-late). The repair routes the whole block in every round, since its
-router on the kept wires stopped with DRT-1231 on an untouched pin in
-every trial (R24, R25, R27). Every figure that rests on
+routing to zero violations, DRC and LVS (R24 to R33), the static drop on
+both rails, setup at TT and FF, and in R33 hold at every corner, port
+skew and the clock slew; the hand-off views (`make views VIEWS_THREADS=4`
+printed VIEWS PASS on R30's and on R31's final databases, each corner's
+Liberty written in a session of its own; only the list of files and their
+sizes was read; not run on R33) and the power and IR reports (from R27's
+sign-off run; R33's own ratio check gives 8.1% and 4.7% idle, 27.6% and
+25.5% quarter load). Open, each with a row in
+[signoff/pending](signoff/pending): setup at SS (extractor window paths:
+R33 -55.3 ps, R32 -46.9 ps; each behind a wide select net whose far loads
+the whole route of each round slows; the later rounds split such nets by
+place, but in R33 the round's own slew repair put a 64-load buffer in
+after the split had run) and slew on the same nets (R33: 48 to 53 pins).
+The repair routes the whole block in every round, since its router on
+the kept wires stopped with DRT-1231 on an untouched pin in every trial
+(R24, R25, R27); that route moved setup at SS by 40 to 90 ps from each
+round's estimate in R32 and R33. Every figure that rests on
 the fakeram macros' typical-only views is an estimate.
 
 ## Layout of the repository
