@@ -187,9 +187,12 @@ module hds #(
     .gated_clk   (dp_clk)
   );
 
+  // bist_check keeps tbl_clk running after an aborted BIST until the
+  // engine has cleared its compare flag, so that no stale compare is left
+  // for the first edge of the next run.
   hds_clock_gate u_gate_tables (
     .clk         (clk),
-    .enable      (tables_busy | bist_active | map_busy | rule_busy | rst),
+    .enable      (tables_busy | bist_active | bist_check | map_busy | rule_busy | rst),
     .test_enable (scan_en),
     .gated_clk   (tbl_clk)
   );

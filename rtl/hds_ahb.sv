@@ -47,7 +47,18 @@ module hds_ahb (
 
   // Assertion takes effect through the synchronizer, and release at the
   // first edge with hresetn high, so a transfer in that cycle is taken.
-  assign slave_rst = !hresetn & !hresetn_sync;
+  // The synchronizer still shows the reset in the cycle after that edge;
+  // released_q masks that cycle, so that a new assertion waits for the
+  // synchronizer in every case. Its input depends on hresetn only while
+  // the synchronizer shows the reset, and its output is then masked by
+  // the synchronizer in the cycle after any edge near which hresetn fell.
+  logic released_q;
+
+  always_ff @(posedge hclk) begin
+    released_q <= hresetn & !hresetn_sync;
+  end
+
+  assign slave_rst = !hresetn & !hresetn_sync & !released_q;
 
   hds_sync u_ack_sync (
     .clk (hclk),
@@ -139,13 +150,12 @@ module hds_ahb (
     req_wdata_q <= ahb_hwdata;
   end
 
-  // Reset flag acknowledge
+  // Reset flag acknowledge. It follows the flag during hresetn too, so a
+  // clk reset inside an hresetn is acknowledged before the release. It has
+  // no reset: the flag and its acknowledge leave any start state once
+  // rst_n has been low (hds_regs).
   always_ff @(posedge hclk) begin
-    if (slave_rst) begin
-      rst_flag_seen_q <= 1'b0;
-    end else begin
-      rst_flag_seen_q <= rst_flag_sync;
-    end
+    rst_flag_seen_q <= rst_flag_sync;
   end
 
   // ======================================================================

@@ -107,9 +107,17 @@ module hds_mbist (
     end
   end
 
-  // Results stay until the next request or rst
+  // Results stay until the next request or rst. fail_q and fail_map_q are
+  // final at the edge that ends DRAIN, and done_q rises two clk edges
+  // later. The status crosses to tck bit by bit, each path bounded to one
+  // clk period from its launch flip-flop's clock pin, so fail and the map
+  // are settled at the synchronizer for more than a clk period, less the
+  // clk skew between the launch flip-flops, before done can change there.
+  logic [1:0] settle_q;
+
   always_ff @(posedge clk) begin
     if (rst | (request_sync & (state_q == STATE_IDLE))) begin
+      settle_q   <= 2'd0;
       done_q     <= 1'b0;
       fail_q     <= 1'b0;
       fail_map_q <= 9'd0;
@@ -119,9 +127,11 @@ module hds_mbist (
       end
 
       if ((state_q == STATE_DRAIN) & (drain_q == 2'd2)) begin
-        done_q <= 1'b1;
         fail_q <= |{fail_map_q, rule_mismatch, map_mismatch};
       end
+
+      settle_q <= {settle_q[0], (state_q == STATE_DRAIN) & (drain_q == 2'd2)};
+      done_q   <= done_q | settle_q[1];
     end
   end
 

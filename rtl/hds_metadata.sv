@@ -134,10 +134,12 @@ module hds_metadata (
   // ====================================================================
 
   // rst is left out of this enable on purpose: meta_data has no reset
-  // and keeps the last transferred word through a reset.
+  // and keeps the last transferred word through a reset. The gate is also
+  // closed during rst, so the word of a packet lost to the reset is not
+  // loaded at the edge at which the reset acts.
   hds_clock_gate u_gate_output (
     .clk         (unit_clk),
-    .enable      (meta_load),
+    .enable      (meta_load & ~rst),
     .test_enable (test_enable),
     .gated_clk   (output_clk)
   );

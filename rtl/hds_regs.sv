@@ -277,7 +277,7 @@ module hds_regs (
   // still complete in hclk, so its read data must hold through the reset.
   hds_clock_gate u_gate_rdata (
     .clk         (tbl_clk),
-    .enable      (rdata_load),
+    .enable      (rdata_load & ~rst),
     .test_enable (test_enable),
     .gated_clk   (rdata_clk)
   );
