@@ -38,6 +38,8 @@ count from the mean clock arrival at the block's port registers. The Liberty
 model carries the clock insertion delay, so the chip's timing of the spine
 uses it and not an ideal clock. ``clk`` must run whenever the block is
 accessed over AHB, because a mapped access completes on the clk side.
+``hclk`` may stop while no AHB access is in progress, and a clk reset in that
+time is reported once ``hclk`` runs again.
 
 3 Resets
 ========
@@ -58,10 +60,10 @@ Port           Assertion                   Release                              
 
 The clk and hclk registers are reset synchronously, which is why their
 clocks must run during reset. At power-up all three resets must be asserted:
-``hresetn``, because the clk reset is reported to hclk through a register
-that only ``hresetn`` clears, ``rst_n`` for at least two clk cycles, and
-``trst_n``, so that the TAP and the BIST request start from reset. After
-power-up each reset may be asserted alone. The tables are not cleared by any
+``hresetn``, so that the AHB slave starts from reset, ``rst_n`` for at least
+two clk cycles, and ``trst_n``, so that the TAP and the BIST request start
+from reset. After power-up the resets may be asserted at any time, alone or
+overlapping, and released in any order. The tables are not cleared by any
 reset and must be loaded over AHB before traffic.
 
 4 AHB-Lite Attachment
@@ -120,7 +122,8 @@ Chains    Clock   Inputs        Outputs
 The flip-flops are ``SDFHx1`` with inverting outputs, so the data inverts at
 each stage, and pattern generation must use the hand-off netlist. Chain
 lengths are reported by the scan script (see the run table in ``runs/``). The
-TAP and the reset synchronizers are not on the chains.
+TAP and the ``rst_n`` and ``trst_n`` synchronizers are not on the chains. The
+``hresetn`` synchronizer is on chain 15.
 
 The modes are set by two ports. In operation both are tied or driven to 0.
 

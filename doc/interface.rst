@@ -381,7 +381,8 @@ the clk side has finished it. It then ends with OKAY (``ahb_hreadyout`` = 1,
 AMBA AHB-Lite Protocol Specification, section 5.1.3. At the nominal periods
 (clk 0.833 ns, hclk 2.5 ns) the data phase of such an access lasts at most 16
 hclk cycles, the ERROR response included. ``ahb_hrdata`` carries the read
-data in the OKAY cycle of a read and is 0 in every other cycle.
+data in the OKAY cycle of a read and is 0 in every other cycle. Outside its
+own data phases the slave drives ``ahb_hreadyout`` = 1 and ``ahb_hresp`` = 0.
 
 6.2 ERROR cases
 ---------------
@@ -390,8 +391,11 @@ The cases that end with ERROR are listed below. An ERROR "at once" is the
 two-cycle response from the first cycle of the data phase, without wait
 states, and the access does not reach the clk side. The clk reset is seen
 from the time that the reset flag of section 7.1 reaches the hclk side until
-it is seen low again. An access that ends with ERROR changes nothing, except
-where the table says otherwise.
+it is seen low again. At the nominal periods hclk sees the reset no later
+than 4 hclk cycles after ``rst_n`` falls, unless the acknowledge of an
+earlier reset holds it back (section 7.1). An access that ends with ERROR
+changes nothing, except where the table says otherwise. The at-once cases
+apply first, also while the clk reset is seen.
 
 =====================================================  ==========================  =========================================
 Case                                                   Response                    Effect
@@ -433,8 +437,8 @@ and ``hresetn`` leaves the staging register as it is.
 Each domain can be reset alone. No port accepts a transfer while the logic
 behind it is in reset. Table contents are kept through every reset. At
 power-up ``hresetn`` must be asserted, and ``rst_n`` must be held low for at
-least two clk cycles with ``clk`` running. After that, each reset may be
-asserted alone at any time.
+least two clk cycles with ``clk`` running. After power-up the resets may be
+asserted at any time, alone or overlapping, and released in any order.
 
 7.1 rst_n
 ---------
@@ -488,12 +492,14 @@ Assertion              through a two-flop synchronizer; ``ahb_hreadyout`` and ``
 Release                in effect from the first hclk edge at which ``hresetn`` is high
                        (release is synchronous to hclk)
 AHB port               ``ahb_hreadyout`` = 1 and ``ahb_hresp`` = 0, driven directly by the
-                       reset and not from a register; ``ahb_hrdata`` as in section 6.1;
-                       transfers are not taken
+                       reset and not from a register; ``ahb_hrdata`` is 0 in a data phase
+                       that the reset cuts short; transfers are not taken
 Request in flight      a request already raised to the clk side stays raised until its
                        acknowledge returns, and the response is then discarded, so such a
                        write takes effect unless a clk reset intervenes; an access not yet
-                       passed on is dropped
+                       passed on is dropped; an access is passed on at the end of its first
+                       data-phase cycle, or later while an earlier request returns to idle,
+                       unless the reset has cleared the slave first
 Request registers      the request address and data registers have no reset and hold
                        across ``hresetn``
 Kept                   registers, counters, staging, tables, the payload ports
@@ -557,8 +563,10 @@ Bits     Meaning
 10       rule table failed
 =======  ========================================================================
 
-The status bits reach the TAP through synchronizers and are stable once done
-is 1.
+The status bits reach the TAP through synchronizers. Done rises two clk
+cycles after fail and the per-macro bits are final, so the first capture that
+shows done = 1 also shows their final values, and they are stable from then
+on.
 
 9 Memory BIST
 =============
@@ -573,8 +581,8 @@ The BIST tests the nine macros at once with March C- (all-0 and all-1 words,
    cleared, new sops are dropped, and every ``RULE`` and ``MAP`` access ends
    with ERROR.
 3. The engine waits until no lookup is in flight and no table access is
-   requested or granted. It then switches the macro ports to itself and runs
-   for about 2,600 clk cycles.
+   requested or granted. It then switches the macro ports to itself, and
+   done rises 2,565 clk cycles after the switch.
 4. Read ``BIST_STATUS`` (or ``STATUS`` over AHB) until done is 1, then read
    fail and the per-macro bits.
 5. Load ``BIST_CTRL`` with 0. The macros return to the datapath, and
@@ -599,7 +607,7 @@ lookup and table access on one macro                the lookup goes first; the a
                                                     lookup, a wait of at most one cycle
 table write and a packet of that profile            the packet sees each 64-bit map word and the rule word as they
                                                     stood at its lookup edge (edge 2); every packet whose sop arrives
-                                                    after the write's OKAY sees the new word
+                                                    in or after the write's OKAY cycle sees the new word
 table write to a profile with packets in flight     packets already past edge 2 are not affected; a profile changed
                                                     word by word while packets use it gives those packets a mix of
                                                     old and new words, so its traffic must be stopped first
@@ -616,8 +624,9 @@ BIST request and traffic                            packets accepted before ``bi
 BIST request and a granted table access             the access completes first; the engine waits for it
 BIST and AHB table accesses                         every ``RULE`` and ``MAP`` access ends with ERROR from the
                                                     request until the macros return; register reads are served
-``rst_n`` and an AHB access in flight               ERROR, or OKAY when served after the reset; a write ending with
-                                                    ERROR may or may not have taken effect
+``rst_n`` and an AHB access in flight               ERROR, or OKAY when performed before the reset acted or after it;
+                                                    a read returns the values of the cycle that performed it; a write
+                                                    ending with ERROR may or may not have taken effect
 ``hresetn`` and a clk-side access in flight         an access already raised to the clk side completes there and its
                                                     response is discarded; one not yet raised is dropped
 TAP reset and a running BIST                        BIST aborted, macros returned, tables to be loaded again

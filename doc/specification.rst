@@ -387,7 +387,12 @@ response. The interface bound of 16 hclk cycles leaves about three cycles of
 margin.
 
 The BIST status bits are quasi-static. They change only while the engine
-runs, and the TAP reads them after ``done`` is seen.
+runs, and the TAP reads them after ``done`` is seen. Each bit crosses on its
+own path, so ``done`` rises two clk edges after ``fail`` and the per-macro
+bits are final. With each path bounded to one clk period from its launch
+flip-flop, fail and the map are settled at the synchronizer for a clk period
+less the clk skew before ``done`` can change there, and the first capture
+that shows ``done`` also shows their final values.
 
 5.3 Port timing budgets
 -----------------------
@@ -455,10 +460,14 @@ register output, and the reset net is a timed path of one clk period in all
 modes. All other flip-flops in clk and hclk use a synchronous reset or none,
 because ASAP7 has no scan flip-flop with an asynchronous reset.
 
-The hclk domain takes its reset as ``!hresetn & !hresetn_sync``, where
-``hresetn_sync`` is the output of a two-flop synchronizer. AMBA allows
-``hresetn`` to be asserted asynchronously, so the synchronizer keeps
-assertion away from the register inputs until two hclk edges have passed.
+The hclk domain takes its reset as ``!hresetn & !hresetn_sync &
+!released_q``, where ``hresetn_sync`` is the output of a two-flop
+synchronizer. AMBA allows ``hresetn`` to be asserted asynchronously, so the
+synchronizer keeps assertion away from the register inputs until two hclk
+edges have passed. The synchronizer still shows the reset in the cycle after
+a release, and ``released_q``, set at an edge with ``hresetn`` high while the
+synchronizer shows the reset, masks that cycle, so that an assertion soon
+after a release also waits for the synchronizer.
 From then on ``ahb_hreadyout`` and ``ahb_hresp`` are forced by the reset term
 directly, and the slave's registers are cleared at the third edge, so
 ``hresetn`` must be low for at least three hclk edges. Release is synchronous
@@ -468,8 +477,9 @@ transfer in the first cycle after release is taken.
 
 A reset of the clk domain alone is reported to the hclk side by the flag
 ``rst_flag`` in ``hds_regs``. The hclk side returns it as ``rst_flag_seen``,
-an hclk register that follows the synchronized flag and is cleared by
-``hresetn``. While hclk sees the flag, an access in flight ends with ERROR, a
+an hclk register that follows the synchronized flag, also during
+``hresetn``, so a clk reset inside an ``hresetn`` is acknowledged before the
+release. While hclk sees the flag, an access in flight ends with ERROR, a
 new access ends with ERROR after one wait state, a raised request is
 withdrawn and no new request starts, so an access is never lost silently.
 The reset raises the flag only once the acknowledge of the previous round has
@@ -480,10 +490,12 @@ acknowledge is seen, the internal reset has ended, the clk side is idle and
 the request line is seen low, so that a request that hclk gave up on can
 never be acknowledged into the next one.
 
-The flag starts from ``rst_flag_seen``, which only ``hresetn`` clears, so
-``hresetn`` must be asserted at power-up, and ``rst_n`` must then be low for
-at least two clk cycles. The slowest case is a second ``rst_n`` that comes
-while the acknowledge of the first is still high. A unit-level simulation
+The flag and its acknowledge have no reset. The acknowledge follows the
+flag, the flag falls only once the acknowledge is seen, and the internal
+reset raises the flag or holds it pending, so from any start state they
+finish at most two rounds once ``rst_n`` has been low for two clk cycles.
+The power-up state therefore behaves as a second ``rst_n`` that comes while
+the acknowledge of the first is still high, which is the slowest case. A unit-level simulation
 with synchronizers modelled to resolve late measured at most 13.2 hclk cycles
 from the rise of ``rst_n`` to normal service. The interface promises normal
 service to every access whose address phase starts 16 hclk cycles or more
@@ -506,9 +518,11 @@ Gate                                   Domain          Registers held through a 
 =====================================  ==============  ==================================================
 ``u_realigner.u_gate_output``          clk             ``out_data`` (the gate is also closed during
                                                        ``rst``)
-``u_metadata.u_gate_output``           clk             ``meta_data``
+``u_metadata.u_gate_output``           clk             ``meta_data`` (the gate is also closed during
+                                                       ``rst``)
 ``u_regs.u_gate_rdata``                clk             read data of an acknowledge that may still
-                                                       complete in hclk after a clk reset
+                                                       complete in hclk after a clk reset (the gate
+                                                       is also closed during ``rst``)
 ``u_ahb.u_gate_request``               hclk            request address, write flag and write data of a
                                                        request held across ``hresetn``
 =====================================  ==============  ==================================================
@@ -881,9 +895,10 @@ Chains   Clock   Flip-flops                               Length
 15       hclk    hclk-domain flip-flops                   the AHB slave's
 =======  ======  =======================================  ==============================
 
-The TAP flip-flops and the reset synchronizers (``u_rst_sync``,
-``u_trst_sync`` and the ``hresetn`` assertion synchronizer) are left out of
-the chains. At 100 MHz a chain of 820 flip-flops loads in 8.2 us. Chain
+The TAP flip-flops and the reset synchronizers ``u_rst_sync`` and
+``u_trst_sync`` are left out of the chains. The two flip-flops of the
+``hresetn`` assertion synchronizer (``u_ahb.u_hresetn_sync``) are on chain
+15. At 100 MHz a chain of 820 flip-flops loads in 8.2 us. Chain
 lengths from the scan script: see the run table (not yet run).
 
 9.2 Modes

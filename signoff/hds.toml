@@ -170,7 +170,7 @@ reason = "AMBA AHB-Lite protocol, section 3.2: a slave that treats NONSEQ and SE
 scheme = "synchroniser"
 from   = ["u_ahb.req_q", "u_ahb.rst_flag_seen_q", "u_regs.ack_q", "u_regs.rst_flag_q",
           "u_tap.bist_request_q", "u_mbist.done_q", "u_mbist.fail_q", "u_mbist.fail_map_q"]
-reason = "single-bit flags of the AHB handshake and the BIST request, each held until seen across, through a two-flop synchronizer; the BIST status is stable once done is raised"
+reason = "single-bit flags of the AHB handshake and the BIST request, each held until seen across, through a two-flop synchronizer; the BIST status bits cross bit by bit, and done rises two clk edges after fail and the map are final, so with each path bounded to one clk period the first capture that shows done also shows their final values"
 
 # Resets
 [[crossing]]
