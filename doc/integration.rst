@@ -64,7 +64,10 @@ clocks must run during reset. At power-up all three resets must be asserted:
 two clk cycles, and ``trst_n``, so that the TAP and the BIST request start
 from reset. After power-up the resets may be asserted at any time, alone or
 overlapping, and released in any order. The tables are not cleared by any
-reset and must be loaded over AHB before traffic.
+reset and must be loaded over AHB before traffic. The reset flag between the
+clk and hclk sides and its acknowledge have no reset, so a four-state
+simulation must start the block's flip-flops from 0 or random values, or the
+AHB responses stay unknown.
 
 4 AHB-Lite Attachment
 =====================

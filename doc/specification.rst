@@ -495,7 +495,10 @@ flag, the flag falls only once the acknowledge is seen, and the internal
 reset raises the flag or holds it pending, so from any start state they
 finish at most two rounds once ``rst_n`` has been low for two clk cycles.
 The power-up state therefore behaves as a second ``rst_n`` that comes while
-the acknowledge of the first is still high, which is the slowest case. A unit-level simulation
+the acknowledge of the first is still high, which is the slowest case. With
+no reset in the loop, a four-state simulation keeps both unknown after
+power-up, and the AHB slave's responses with them, unless the simulator
+starts the flip-flops from known values. A unit-level simulation
 with synchronizers modelled to resolve late measured at most 13.2 hclk cycles
 from the rise of ``rst_n`` to normal service. The interface promises normal
 service to every access whose address phase starts 16 hclk cycles or more
