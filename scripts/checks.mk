@@ -37,13 +37,16 @@ IR_PICTURE ?= $(IR_OUT)/hds_ir_drop.png
 IR_LABEL   ?=
 PYTHON_EXE ?= python3
 
-.PHONY: check-own check-fourstate check-bumps check-slvt check-clocks check-power check-scanshift
+.PHONY: check-own check-fourstate check-bist-status check-bumps check-slvt check-clocks check-power check-scanshift
 .PHONY: power-report ir-report
 
-check-own: check-fourstate check-bumps check-slvt check-scanshift check-power
+check-own: check-fourstate check-bist-status check-bumps check-slvt check-scanshift check-power
 
 check-fourstate:
 	HDS_CHECKS_OUT=$(abspath $(CHECKS_OUT)) scripts/check_four_state
+
+check-bist-status:
+	HDS_CHECKS_OUT=$(abspath $(CHECKS_OUT)) scripts/check_bist_status
 
 check-bumps:
 	scripts/check_bumps signoff/hds.toml $(if $(DB),--db $(DB))
