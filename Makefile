@@ -57,7 +57,7 @@ signoff: flow-final
 
 # flow-ci places its own variant and runs the early sign-off and the
 # floorplan check on it
-ci: bench coverage mutants check-fourstate check-bumps flow-ci
+ci: bench coverage mutants check-fourstate check-bist-status check-bumps flow-ci
 
 clean: flow-clean
 	rm -rf $(SIGNOFF_OUT)
