@@ -936,7 +936,10 @@ module hds_tb;
       tap_request <= 1'b0;
     end else begin
       case (tap_state)
-        TLR:        tap_ir <= IR_IDCODE;
+        TLR: begin
+          tap_ir      <= IR_IDCODE;
+          tap_request <= 1'b0;
+        end
         CAPTURE_IR: tap_load(64'b0001, 4);
         CAPTURE_DR: begin
           case (tap_ir)
@@ -1654,7 +1657,127 @@ module hds_tb;
     tap_execute();
     tap_data(32, '0, seen);
     check_counters();
+
+    meta_data_at_reset(other);
+    rst_n_inside_hresetn();
+    hresetn_after_release(ADDR_ID);
+    hresetn_after_release(16'h0008);
   endtask
+
+  // rst_n acting at the edge that would send the first beat of a packet
+  task automatic meta_data_at_reset(int plain);
+    longint       sop_cycle;
+    logic [511:0] word;
+
+    push_packet(good_header(plain, 16), 80);
+    drain();
+    if (!meta_known)
+      fail("bench: no metadata word was sent before the reset");
+    word = meta_last;
+
+    // Two beats back to back, due out in cycle s+10
+    @(negedge clk);
+    push_packet(good_header(plain, 16), 80);
+    sop_cycle = cycle + 1;
+    while (cycle < sop_cycle + 8)
+      @(negedge clk);
+    if (model.expected.size() != 1 || model.expected[0].cycle != sop_cycle + 10)
+      fail("bench: model does not put the first beat 10 cycles after the sop");
+
+    // rst_n from the middle of cycle s+8
+    rst_n = 1'b0;
+    while (cycle < sop_cycle + 10)
+      @(negedge clk);
+    if (meta_data !== word)
+      fail($sformatf("meta_data changed when rst_n acted at the edge of a lost packet's first beat: %s",
+                     first_field_difference(meta_data, word)));
+    wait_cycles(4);
+    rst_n = 1'b1;
+    wait_cycles(8);
+    if (meta_data !== word)
+      fail("meta_data changed after rst_n without meta_valid");
+    wait_for_okay();
+    push_packet(good_header(plain, 16), 80);
+    check_counters();
+  endtask
+
+  // rst_n while hresetn is low, then a rule read in the first cycle after hresetn
+  task automatic rst_n_inside_hresetn();
+    bit        error;
+    bit [31:0] data;
+    bit [31:0] word;
+
+    word = random32();
+    check_write(rule_address(3), word);
+    @(negedge hclk);
+    hresetn = 1'b0;
+    repeat (3) @(posedge hclk);
+    pulse_rst_n(6);
+
+    // hresetn released 24 hclk cycles after rst_n rose
+    repeat (23) @(posedge hclk);
+    @(negedge hclk);
+    ahb_release_reset = 1'b1;
+    ahb_run_single(1'b0, rule_address(3), '0, error, data);
+    if (error)
+      fail("RULE[3] read in the first cycle after hresetn, 24 hclk cycles after an rst_n inside it: ERROR, expected OKAY");
+    else if (data !== word)
+      fail($sformatf("RULE[3] read in the first cycle after hresetn, after an rst_n inside it: %h, expected %h", data,
+                     word));
+    check_counters();
+  endtask
+
+  // hresetn again in the middle of the first data phase after its release
+  task automatic hresetn_after_release(bit [15:0] address);
+    bit        expect_error;
+    bit [31:0] expect_data;
+    string     where;
+
+    expect_error = model.read(address, 3'd2, expect_data);
+    where        = $sformatf("read %h in the first cycle after hresetn, hresetn low again in its data phase", address);
+
+    // Low for four hclk edges
+    @(negedge hclk);
+    ahb_checking = 1'b0;
+    hresetn      = 1'b0;
+    repeat (3) @(posedge hclk);
+    @(negedge hclk);
+    ahb_release_reset = 1'b1;
+    ahb_ops.delete();
+    ahb_ops.push_back(ahb_op(1'b0, address));
+    ahb_ops[0].check = 1'b0;
+    fork
+      ahb_execute(1'b0);
+      begin
+        wait (!ahb_release_reset);
+        @(posedge hclk);
+        @(negedge hclk);
+        ahb_abort = 1'b1;
+        hresetn   = 1'b0;
+
+        // The data phase holds until the second edge after the fall
+        #(DRIVE_DELAY);
+        ahb_response_check(where, "just after the fall", 1'b0, expect_error);
+        @(negedge hclk);
+        ahb_response_check(where, "after the first edge", expect_error, expect_error);
+        @(posedge hclk);
+        #(DRIVE_DELAY);
+        ahb_response_check(where, "after the second edge", 1'b1, 1'b0);
+      end
+    join
+    ahb_abort    = 1'b0;
+    ahb_checking = 1'b1;
+    repeat (2) @(posedge hclk);
+    ahb_release_reset = 1'b1;
+    check_read(ADDR_ID);
+    check_read(rule_address(3));
+  endtask
+
+  function void ahb_response_check(string where, string when, bit ready, bit response);
+    if (ahb_hreadyout !== ready || ahb_hresp !== response || ahb_hrdata !== 32'd0)
+      fail($sformatf("AHB %s, %s: hreadyout %b hresp %b hrdata %h, expected %b %b 0", where, when, ahb_hreadyout,
+                     ahb_hresp, ahb_hrdata, ready, response));
+  endfunction
 
   // ID reads until one ends with OKAY
   task automatic wait_for_okay();
@@ -2032,6 +2155,83 @@ module hds_tb;
       check_read(map_address(p, 5));
       check_read(map_address(p, 14));
     end
+
+    // Aborts just after a macro read
+    // Cycles 740 and 742 after the update follow reads of up(r0,w1). The TAP aborts act on a
+    // tck edge, so they are placed in the closing up(r0), which reads in every cycle.
+    bist_abort_and_rerun("trst_n", 740);
+    bist_abort_and_rerun("trst_n", 742);
+    bist_abort_and_rerun("Test-Logic-Reset", 2340);
+    bist_abort_and_rerun("BIST_CTRL 0", 2000);
+    foreach (model.rule_mem[p])
+      model.rule_mem[p] = '0;
+    foreach (model.map_mem[m, p])
+      model.map_mem[m][p] = '0;
+    for (int p = 3; p < 256; p += 84) begin
+      check_read(rule_address(p));
+      check_read(map_address(p, 1));
+      check_read(map_address(p, 9));
+    end
+  endtask
+
+  // BIST aborted from a clk cycle after its update, then requested again
+  task automatic bist_abort_and_rerun(string method, int abort_cycles);
+    bit [63:0] seen;
+    bit        error;
+    bit [31:0] data;
+    int        waits;
+
+    tap_bist_request(1'b1);
+    block_state       = 1;
+    model.bist_active = 1'b1;
+    while (cycle < bist_update_cycle + abort_cycles)
+      @(negedge clk);
+
+    // Abort
+    case (method)
+      "trst_n": begin
+        trst_n = 1'b0;
+        @(negedge tck);
+        trst_n = 1'b1;
+        for (int i = 0; i < 3; i++)
+          tap_add(1'b1, 1'b0);
+        tap_idle(2);
+      end
+      "Test-Logic-Reset": begin
+        for (int i = 0; i < 5; i++)
+          tap_add(1'b1, 1'b0);
+        tap_idle(2);
+      end
+      default:
+        tap_bist_request(1'b0);
+    endcase
+    block_state       = 0;
+    model.bist_active = 1'b0;
+
+    // New run, with no AHB access since the abort. A register read clocks the table side,
+    // which can clear a compare left over from the aborted run and so hide it.
+    tap_bist_request(1'b1);
+    block_state       = 1;
+    model.bist_active = 1'b1;
+    wait_cycles(3000);
+    ahb_access(1'b0, ADDR_STATUS, '0, 3'd2, error, data, waits);
+    if (error)
+      fail($sformatf("BIST after an abort by %s from clk cycle %0d after the update: STATUS read ended with ERROR",
+                     method, abort_cycles));
+    else if (data !== 32'h0000_0003)
+      fail($sformatf("BIST after an abort by %s from clk cycle %0d after the update: STATUS %h, expected 00000003",
+                     method, abort_cycles, data));
+    tap_status = 11'b000_0000_0001;
+    tap_instruction(IR_BIST_STATUS);
+    tap_data(11, '0, seen);
+
+    // Release
+    tap_bist_request(1'b0);
+    poll_status(3'b010, 3'b011, 40);
+    block_state       = 0;
+    model.bist_active = 1'b0;
+    model.bist_done   = 1'b1;
+    model.bist_fail   = 1'b0;
   endtask
 
   // Random traffic with every kind of fault, and table rewrites beside it
@@ -2276,7 +2476,7 @@ module hds_tb;
       end
       begin
         case (test_name)
-          "bist":   watchdog_us = 40.0;
+          "bist":   watchdog_us = 70.0;
           "random": watchdog_us = 40.0;
           default:  watchdog_us = 30.0;
         endcase
