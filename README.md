@@ -174,8 +174,9 @@ The test command is `make ci`, which `.ci/run` calls. It runs, in order:
 2. `make coverage`: `signoff run signoff/hds.toml --only coverage`, line and
    branch coverage of the RTL by all bench runs.
 3. `make mutants`: `signoff run signoff/hds.toml --only mutants`.
-4. `make check-fourstate` and `make check-bumps`: the four-state reset
-   simulation in Icarus and the bump checkerboard check.
+4. `make check-fourstate`, `make check-bist-status` and `make check-bumps`:
+   the four-state reset simulation and the BIST status crossing check in
+   Icarus, and the bump checkerboard check.
    In one CI run of an earlier state of the repository (with a flow change
    that was later dropped), this step stopped with `prlimit: failed to execute
    .../bench0/test=random,seed=2.sh: Text file busy` before any mutant
@@ -206,6 +207,7 @@ checks are:
 | Target | Check | Bad input on which it fails |
 |---|---|---|
 | `make check-fourstate` | no control output unknown after reset, in Icarus | `tests/cases/four_state_no_out_valid_reset.patch` |
+| `make check-bist-status` | a BIST_STATUS capture that shows done also shows the final fail and per-macro bits, with each status bit skewed by up to a clk period plus 0.15 ns of launch skew, 400 trials of hds_mbist and hds_tap in Icarus (skew only, no metastability) | `tests/cases/bist_status_done_with_fail.patch` (17 of 400 trials fail) |
 | `make check-bumps` | feed points on one 50 um checkerboard | `tests/cases/bumps_*.toml` |
 | `make check-slvt` | share of SLVT cells | `tests/cases/slvt_heavy.v` |
 | `make check-scanshift` | gate-level shift through every chain, in Verilator | `tests/cases/scan_shift_swapped_si.tcl` |
