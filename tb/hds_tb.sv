@@ -1658,10 +1658,48 @@ module hds_tb;
     tap_data(32, '0, seen);
     check_counters();
 
+    rst_n_through_table_reads(other);
     meta_data_at_reset(other);
     rst_n_inside_hresetn();
     hresetn_after_release(ADDR_ID);
     hresetn_after_release(16'h0008);
+  endtask
+
+  // rst_n from each clk cycle of a table read's path through the clk side.
+  // Every read must end with ERROR, or with OKAY and the table word (hds
+  // Interface, section 10). A read acknowledged ahead of its table access
+  // would carry the register that shares its low address bits.
+  task automatic rst_n_through_table_reads(int profile);
+    bit [15:0] address;
+    bit [31:0] expect_data;
+    int        okay;
+
+    okay = 0;
+    for (int delay = 0; delay < 16; delay++) begin
+      address = delay % 2 ? map_address(profile, 8) : rule_address(8'h40);
+      void'(model.read(address, 3'd2, expect_data));
+      ahb_ops.delete();
+      ahb_ops.push_back(ahb_op(1'b0, address));
+      ahb_ops[0].check = 1'b0;
+      fork
+        ahb_execute(1'b0);
+        begin
+          wait (ahb_ops[0].taken);
+          wait_cycles(delay);
+          pulse_rst_n(1);
+        end
+      join
+
+      if (!ahb_ops[0].error) begin
+        okay++;
+        if (ahb_ops[0].rdata !== expect_data)
+          fail($sformatf("AHB read %h with rst_n from %0d clk cycles into its data phase: OKAY with %h, expected %h",
+                         address, delay, ahb_ops[0].rdata, expect_data));
+      end
+      wait_for_okay();
+    end
+    $display("Table reads with rst_n in their data phase: %0d of 16 ended with OKAY", okay);
+    check_counters();
   endtask
 
   // rst_n acting at the edge that would send the first beat of a packet
@@ -2172,6 +2210,46 @@ module hds_tb;
       check_read(map_address(p, 1));
       check_read(map_address(p, 9));
     end
+
+    for (int offset = -2; offset <= 2; offset++)
+      rst_n_at_bist_end(offset);
+  endtask
+
+  // rst_n and trst_n together near the edge that ends a run. rst_n clears
+  // done and fail, and with the request gone no run follows, so STATUS must
+  // read 0 (hds Interface, sections 5.2 and 7.1). A pulse inside one clk
+  // cycle resets exactly the second and third edges after it, and an idle
+  // block ends its run 2,567 clk edges after the update, so offset 0 puts
+  // the first reset edge on the run's last one.
+  task automatic rst_n_at_bist_end(int offset);
+    bit        error;
+    bit [31:0] data;
+    int        waits;
+
+    tap_bist_request(1'b1);
+    block_state       = 1;
+    model.bist_active = 1'b1;
+    while (cycle < bist_update_cycle + 2565 + offset)
+      @(negedge clk);
+    trst_n = 1'b0;
+    rst_n  = 1'b0;
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+    @(negedge tck);
+    trst_n = 1'b1;
+    for (int i = 0; i < 3; i++)
+      tap_add(1'b1, 1'b0);
+    tap_idle(2);
+    block_state       = 0;
+    model.bist_active = 1'b0;
+
+    wait_for_okay();
+    ahb_access(1'b0, ADDR_STATUS, '0, 3'd2, error, data, waits);
+    if (error)
+      fail($sformatf("STATUS after rst_n and trst_n at cycle %0d of a BIST run: ERROR", 2565 + offset));
+    else if (data !== 32'd0)
+      fail($sformatf("STATUS after rst_n and trst_n at cycle %0d of a BIST run: %h, expected 00000000",
+                     2565 + offset, data));
   endtask
 
   // BIST aborted from a clk cycle after its update, then requested again
@@ -2476,7 +2554,7 @@ module hds_tb;
       end
       begin
         case (test_name)
-          "bist":   watchdog_us = 70.0;
+          "bist":   watchdog_us = 90.0;
           "random": watchdog_us = 40.0;
           default:  watchdog_us = 30.0;
         endcase
