@@ -285,3 +285,96 @@ coverage`` gives 99.7% of lines and 99.3% of branches. Gate-level
 simulation was not run with the new checks. The hds Specification, section
 10, still says that the bench leaves the bytes after the payload out, and
 needs the same change as the interface.
+
+Survivors after the RTL mends
+-----------------------------
+
+The default draw on the RTL of commit 16f1cb2, which mends the BIST abort
+and status crossing, ``hresetn`` reassertion, ``rst_n`` during ``hresetn``
+and ``meta_data`` at reset, was run with the bench of e54520c. It caught
+29 of 30 in all modules and 18 of 20 in control logic, with two more
+proved equivalent. Each survivor was traced from ``mutants/mutants.csv``
+and the mutated netlist to the ports. Two are caught by new checks in the
+bench of commit 87ef3ae, and one is redundant.
+
+======  =================================================  ===========  ==================================================
+Number  Survivor                                           Verdict      Answer
+======  =================================================  ===========  ==================================================
+18      ``a_owned`` stuck at 1 in the realigner's          redundant    The argument of R08 still holds, since the
+        ``short_a``                                                     realigner has not changed. ``short_a`` and its
+                                                                        mutant differ only when ``a_owned`` is low.
+                                                                        ``short_0`` or ``short_1`` then already sets
+                                                                        ``drop_short``, and ``issue`` is held low by its
+                                                                        own ``a_owned`` term, so the mutant changes no
+                                                                        signal of the module in any state.
+91      ``!table_start`` stuck at 1 in the register        caught       See below.
+        unit's ``serve_now`` (control)
+95      the clear of ``settle_q`` lost in the BIST         caught       See below.
+        engine (control)
+======  =================================================  ===========  ==================================================
+
+With ``serve_now`` set for a table access, the register unit raises its
+acknowledge in the cycle the access starts, with the register that shares
+the access's low address bits as read data. The table's own read data
+replaces it three or four clk cycles later, before the acknowledge has
+crossed the two hclk flip-flops, so normal reads pass. An ``rst_n`` that
+acts in between clears the table access before it is done, but hclk may
+already have taken the early acknowledge, and the read ends with OKAY and
+the wrong word. The ``resets`` run now reads ``RULE[40]`` and
+``MAP[8D][8]`` in turn 16 times, with a one-period ``rst_n`` pulse that
+starts 0 to 15 clk cycles into the data phase. Each read must end with
+ERROR, or with OKAY and the table word (hds Interface, section 10). The
+unchanged RTL gives OKAY in 9 of the 16. The mutant fails::
+
+    ERROR 5576.200 ns, clk cycle 6694: AHB read 2100 with rst_n from 4 clk cycles into its data phase: OKAY with 48445301, expected 6c94c86e
+
+Without its clear, ``settle_q`` keeps shifting through a reset. The
+engine's last drain edge loads a 1 into it, and ``done_q`` takes it two
+edges later. The clear of ``done_q`` still acts at every reset edge, and
+``rst_n`` resets the clk domain for at least two edges (hds Interface,
+section 7.1), so the bit survives only a reset of exactly two edges that
+starts at the last drain edge. A new request would also clear ``done_q``
+at the first edge after the reset, so the request must be gone by then.
+Only ``trst_n``, which acts without ``tck``, can drop it in a chosen clk
+cycle. The ``bist`` run now ends with five runs on an idle block, each
+cut by ``rst_n`` and ``trst_n`` together in the clk cycle 2,563 to 2,567
+cycles after the update. ``STATUS`` must then read 0 (hds Interface,
+sections 5.2 and 7.1). The mutant leaves ``bist_done`` set after the
+pulse at cycle 2,565::
+
+    ERROR 52848.700 ns, clk cycle 63444: STATUS after rst_n and trst_n at cycle 2565 of a BIST run: 00000002, expected 00000000
+
+Both mutants were first applied by hand to a copy of the RTL and failed
+there with the same lines as in the mutant check. The sign-off proof of
+survivor 18 gave no verdict again. Its log is empty after the 20 s limit,
+and its PDR run stopped in frame 2. The module check of R08 was repeated
+on ``hds_realigner`` against a copy with ``a_owned`` held at 1 in
+``short_a``. It finished in 125 s and reports::
+
+    Found 15648 $equiv cells in equiv:
+      Of those cells 15648 are proven and 0 are unproven.
+      Equivalence successfully proven!
+
+Holding ``a_owned`` at 1 in ``issue`` instead leaves ``issue`` unproven,
+as before.
+
+The mutant check on the RTL of 16f1cb2, before and after the new checks,
+gives the counts below. Proved equivalents are given in parentheses.
+
+==============  ===================  ===================  ===================  ===================
+Draw            All, before          All, after           Control, before      Control, after
+==============  ===================  ===================  ===================  ===================
+default         29 of 30 (0)         29 of 30 (0)         18 of 20 (2)         20 of 20 (2)
+==============  ===================  ===================  ===================  ===================
+
+The check after the change reports::
+
+    PASS  mutants      2 of 2 items passed, 314 s
+            note: survivor 18 (all): rtl/hds_realigner.sv:373: u_realigner.a_owned stuck at 1 in 'first_now & a_owned', in the logic of u_realigner.short_a
+
+The checks of ``signoff run --only lock,design,bench`` pass (16 of 16
+bench items). The eleven runs take 2.2 s of simulation together. The
+``bist`` run goes from 45 to 58 us simulated (1.0 s) and its watchdog
+from 70 to 90 us, and ``resets`` from 6 to 7 us (0.12 s). The
+``--seed 2`` and ``--seed 3`` draws, coverage and gate-level simulation
+were not run with the new checks.
