@@ -378,3 +378,67 @@ bench items). The eleven runs take 2.2 s of simulation together. The
 from 70 to 90 us, and ``resets`` from 6 to 7 us (0.12 s). The
 ``--seed 2`` and ``--seed 3`` draws, coverage and gate-level simulation
 were not run with the new checks.
+
+The ``--seed 2`` and ``--seed 3`` draws were then run on the RTL of 16f1cb2.
+With the bench of a5af780 the ``--seed 2`` draw keeps survivors 9, 21 and
+90, answered in R18, and one more. The ``--seed 3`` draw, run with the new
+check below, keeps one survivor, which R18 answered under another number.
+The table below gives the answer to both.
+
+=====  =================================================  ===========  ==================================================
+Draw   Survivor                                           Verdict      Answer
+=====  =================================================  ===========  ==================================================
+2, 27  ``hresetn`` stuck at 1 in the AHB slave's          caught       See below.
+       ``released_q``
+3, 96  reset lost on ``s3_valid`` of extractor 2          equivalent   The mutant 95 of R18, drawn again under a new
+       (control)                                                       number. In the mutated netlist ``s3_valid``
+                                                                       loads ``start`` at every edge, as there. The
+                                                                       extractor, the ingress and the reset
+                                                                       synchronizer have not changed since ef67d89,
+                                                                       and ``dp_open`` still takes ``rst``, so the
+                                                                       argument of R18 holds.
+=====  =================================================  ===========  ==================================================
+
+With survivor 27, ``released_q`` loads ``!hresetn_sync`` alone. It rises
+at the edge after the synchronizer shows the reset, and ``slave_rst`` falls
+again, so the slave is cleared once and then takes transfers while
+``hresetn`` is still low. The hds Interface, section 7.2, holds
+``ahb_hreadyout`` at 1 and ``ahb_hresp`` at 0 during the reset and takes no
+transfer. The ``resets`` run now ends with ``hresetn`` low for four hclk
+edges, then a write of a new word to ``RULE[5]``, a read of it and an ID
+read, back to back, with the release four edges after the last. Both
+outputs are checked at every falling hclk edge until the release. Each
+transfer must end in its first data-phase cycle with OKAY, and ``RULE[5]``
+must read its old word after the release. The mutant was first applied by
+hand to a copy of the RTL, where the ``resets`` run fails with the same
+line as in the mutant check::
+
+    ERROR 7004.850 ns, clk cycle 8409: AHB 6 hclk edges into hresetn, transfers presented: hreadyout 0 hresp 0, expected 1 0
+
+The mutant check on the RTL of 16f1cb2, before and after the new check,
+gives the counts below. Proved equivalents are given in parentheses. The
+``--seed 3`` draw was not run before the change.
+
+==============  ===================  ===================  ===================  ===================
+Draw            All, before          All, after           Control, before      Control, after
+==============  ===================  ===================  ===================  ===================
+``--seed 2``    27 of 30 (3)         28 of 30 (3)         19 of 20 (1)         19 of 20 (1)
+``--seed 3``    not run              30 of 30 (2)         not run              19 of 20 (0)
+==============  ===================  ===================  ===================  ===================
+
+The two draws after the change report::
+
+    PASS  mutants      2 of 2 items passed, 272 s
+            note: survivor 9 (all): rtl/hds_metadata.sv:93: '|entry_valid' stuck at 0 in 's3_valid | s4_valid | s5_valid | s6_valid | (|entry_valid)', in the logic of u_metadata.busy
+            note: survivor 21 (all): rtl/hds_realigner.sv:329: u_realigner.a_visible stuck at 1
+            note: survivor 90 (control): rtl/hds_metadata.sv:66: u_metadata.s6_valid inverted as the condition of 'entry_valid_next[write_pointer] = 1'b1;', in the logic of u_metadata.entry_valid_next
+
+    PASS  mutants      2 of 2 items passed, 230 s
+            note: survivor 96 (control): rtl/hds_extractor.sv:67: u_rst_sync.rst_out_n stuck at 1 in 'if (rst) begin', in the logic of g_extractor[2].u_extractor.s3_valid
+
+The proof of survivor 96 gave no verdict within its 20 s limit, and its log
+is empty. The ``tables_busy`` mutant of R18, number 27 of this draw, is now
+proved equivalent. With the new check the checks of ``signoff run --only
+lock,design,bench`` pass (16 of 16 bench items). The eleven runs take 1.9 s
+of simulation together, and ``resets`` still ends near 7 us (0.11 s).
+Coverage and gate-level simulation were not run with the new check.

@@ -1663,6 +1663,7 @@ module hds_tb;
     rst_n_inside_hresetn();
     hresetn_after_release(ADDR_ID);
     hresetn_after_release(16'h0008);
+    transfers_inside_hresetn();
   endtask
 
   // rst_n from each clk cycle of a table read's path through the clk side.
@@ -1809,6 +1810,52 @@ module hds_tb;
     ahb_release_reset = 1'b1;
     check_read(ADDR_ID);
     check_read(rule_address(3));
+  endtask
+
+  // A rule write and reads while hresetn has been low for four hclk edges
+  task automatic transfers_inside_hresetn();
+    bit [31:0] word;
+    int        edges;
+
+    word = random32();
+    check_write(rule_address(5), word);
+    @(negedge hclk);
+    hresetn = 1'b0;
+    repeat (4) @(posedge hclk);
+
+    ahb_ops.delete();
+    ahb_ops.push_back(ahb_op(1'b1, rule_address(5), ~word));
+    ahb_ops.push_back(ahb_op(1'b0, rule_address(5)));
+    ahb_ops.push_back(ahb_op(1'b0, ADDR_ID));
+    foreach (ahb_ops[i])
+      ahb_ops[i].check = 1'b0;
+
+    // Bus checked at each falling edge until the release
+    edges = 4;
+    fork
+      begin
+        ahb_execute(1'b1);
+        repeat (4) @(posedge hclk);
+        #(DRIVE_DELAY);
+        hresetn = 1'b1;
+      end
+      while (hresetn !== 1'b1) begin
+        @(negedge hclk);
+        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+          fail($sformatf("AHB %0d hclk edges into hresetn, transfers presented: hreadyout %b hresp %b, expected 1 0",
+                         edges, ahb_hreadyout, ahb_hresp));
+        edges++;
+      end
+    join
+
+    foreach (ahb_ops[i])
+      if (!ahb_ops[i].done || ahb_ops[i].error || ahb_ops[i].waits != 0)
+        fail($sformatf("AHB %s %h during hresetn: done %b error %b waits %0d, expected 1 0 0",
+                       ahb_ops[i].write ? "write" : "read", ahb_ops[i].address, ahb_ops[i].done, ahb_ops[i].error,
+                       ahb_ops[i].waits));
+
+    // Write not taken
+    check_read(rule_address(5));
   endtask
 
   function void ahb_response_check(string where, string when, bit ready, bit response);
