@@ -81,7 +81,11 @@ again, 60 to 82 minutes). Since R30 it also moves the port registers at
 global route (`HDS_GRT_PORT_SKEW`), splits hold buffers whose loads on
 setup paths do not need them (`HDS_ECO_SPLIT_HOLD`), and gives late
 trunk port registers a tap buffer in the second and third rounds (not
-run in any build). The RTL is frozen at commit 6d59a00. The open items,
+run in any build). The RTL was frozen at commit 6d59a00 and last changed
+at commit 16f1cb2 (five mends, each with a test that fails without it:
+a BIST run after an aborted run, the BIST status crossing, `hresetn`
+asserted again just after a release, `rst_n` inside `hresetn`, and
+`meta_data` at a reset; R34 record). The open items,
 each with its best figure and cause, are the rows of
 [signoff/pending](signoff/pending) and the table below, which names the
 run of each figure. Timing figures come from sign-off with extracted
@@ -111,8 +115,8 @@ parasitics and 5% OCV.
 | Four-state reset | no control output unknown after reset | 11 outputs known in 600 samples | `make check-fourstate` | met in RTL simulation |
 | Bump array | one 50 um checkerboard | 15 bumps, 8 VDD and 7 VSS | `make check-bumps` | met |
 | Bench | every run passes | 16 of 16 items pass | R30 sign-off | met |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (default draw); 28 of 30, 19 of 20 (`--seed 2`); 29 of 30, 19 of 20 (`--seed 3`) | R18, `make mutants` | met |
-| Coverage | 90% of lines and of branches | 99.7% of lines, 99.3% of branches | R16, `make coverage` | met |
+| Mutants | 26 of 30, 14 of 20 in control | on the mended RTL: 29 of 30, 20 of 20 (default draw, bench of a5af780; the survivor is proved redundant); 28 of 30, 19 of 20 (`--seed 2`); 30 of 30, 19 of 20 (`--seed 3`; both with the bench of 35722b6); survivors answered in the mutants record | `make mutants` | met |
+| Coverage | 90% of lines and of branches | 99.7% of lines, 99.3% of branches (mended RTL) | `make coverage` | met |
 
 The run table and the records of each run are in [runs/](runs/runs.rst);
 the R15 record holds the report excerpts of the first full pass, and the
@@ -120,7 +124,7 @@ R17 record those of the closure build: the tree's latency by segment, the
 router's violations by tile, the sign-off slack and the drop map.
 
 Closed: the specification and interface documents, the review table, the
-reference model, the frozen RTL and the frozen outline, the bench with its
+reference model, the RTL and the frozen outline, the bench with its
 mutant and coverage scores on three draws, constraints for the four modes,
 scan stitching and shift, global routing without overflow, detailed
 routing to zero violations, DRC and LVS (R24 to R33), the static drop on
