@@ -710,7 +710,7 @@ below. It is now fixed as numbers in the flow settings (``HDS_DIE_AREA`` and
 floorplan check holds the block to it. The die area of 35,090.0 um2 is the
 specification's upper limit. After the freeze an RTL change needs a reason from a report, a review
 finding or a failing test. The RTL was last changed at commit 16f1cb2, with a
-failing test for each change, and synthesizes to 62,653 cells (run R34).
+failing test for each change, and synthesizes to 62,644 standard cells and the nine macros (run R34).
 
 ======================================  ==========================================
 Item                                    Frozen RTL (commit 6d59a00)

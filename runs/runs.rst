@@ -71,6 +71,9 @@ R31    0a222eb      detail route    --        --       --      --        0      
 R31    1a2faa5      sign-off        -55.1     -1.84    -20.8   --        0        11,270       r31_rebuild.rst
 R32    34af4ec      sign-off        -46.9     -0.73    -2.1    --        0        11,283       r32_resumed_round.rst
 R33    37ef40d      sign-off        -55.3     -0.76    +1.6    --        0        11,291       r33_split_round.rst
+R34    c495839      global route    -102.7    --       -11.2   0         --       --           r34_rtl_mends_build.rst
+R34    c495839      detail route    --        --       --      --        0        --           r34_rtl_mends_build.rst
+R34    c495839      sign-off        -91.5     -1.70    +11.7   --        0        11,092       r34_rtl_mends_build.rst
 =====  ===========  ==============  ========  =======  ======  ========  =======  ===========  ============================
 
 (m) synthesized area with the 5,969 um2 of macros. R03 was made with
@@ -167,4 +170,9 @@ flow-eco-resume ECO_ROUND=2`` in R31's clone brought forward to 34af4ec,
 then the final stage and sign-off with ``--record`` (R32 record). R33 is a
 third round on R32's block, with the wide-net split of 37ef40d, run the
 same way (``ECO_ROUND=3``), signed off with ``--record`` on the clone at
-2972d9a (R33 record).
+2972d9a (R33 record). R34 is the whole block rebuilt after the RTL mends
+of 16f1cb2, every stage in one build folder in a clean clone of c495839
+with one repair round, signed off with ``--record`` in the clone
+brought forward to 6f087b9 (R34 record); its global-route hold is the flow's
+worst over its corners, and its sign-off hold is func at SS (FF: -4.3
+ps on 2 endpoints).
