@@ -29,8 +29,9 @@ sign-off                 --       about 22 minutes (05:00 to 05:22), then the ow
 =======================  =======  ==========================================
 
 The clone was brought forward to 6f087b9 before sign-off, with its
-files dated back, so that make redid no finished stage; only tests,
-documents and pending rows differ between the two commits.
+files dated back, so that make redid no finished stage (only the GDS
+merge ran again); only the pending rows differ between the two
+commits.
 
 Global route
 ------------
@@ -108,9 +109,10 @@ SLVT share          1.99%           1.14%
 - Hold at FF: ``u_realigner/hdr_beat[271]`` to
   ``g_header[3].copy[271]``, -4.3 ps, the same before and after the
   round; the round's hold step left one endpoint for its setup slack.
-- Port skew at SS: 14 late trunk port registers (``u_realigner/out_sop``
-  at +50.5 ps from the mean of 645.7 ps); the step at global route had
-  found no net of the tree within reach for them.
+- Port skew at SS: 14 late port registers (``u_realigner/out_sop`` at
+  +50.5 ps from the mean of 645.7 ps); the step at global route had kept
+  ``out_sop`` and 15 other registers, for which it found no net of the
+  tree within 40 um inside its aim. Which 14 are over was not listed.
 - Clock slew at TT: one pin, ``u_ingress/ev_drop_spacing/CLK``
   (65.6 ps), a register that the step at global route moved to
   ``clknet_2_0_0_clk_regs``, whose driver the round then moved 28.8 um
