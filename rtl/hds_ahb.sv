@@ -152,8 +152,8 @@ module hds_ahb (
 
   // Reset flag acknowledge. It follows the flag during hresetn too, so a
   // clk reset inside an hresetn is acknowledged before the release. It has
-  // no reset: the flag and its acknowledge leave any start state once
-  // rst_n has been low (hds_regs).
+  // no reset of its own: the clk reset gives the flag a known value
+  // (hds_regs, rst_long), and the acknowledge follows it.
   always_ff @(posedge hclk) begin
     rst_flag_seen_q <= rst_flag_sync;
   end

@@ -295,19 +295,41 @@ module hds_regs (
   // Reset flag
   // ======================================================================
 
-  logic rst_flag_q;
-  logic flag_pending_q;
-  logic seen_fresh_q;
-  logic seen_fresh;
-  logic flag_raise;
-  logic flag_lower;
+  localparam int RST_LONG = 16;
+
+  logic                rst_flag_q;
+  logic                flag_pending_q;
+  logic                seen_fresh_q;
+  logic                seen_fresh;
+  logic                flag_raise;
+  logic                flag_lower;
+  logic [RST_LONG-1:0] rst_age_q;
+  logic                rst_long;
 
   // The flag is raised only once the acknowledge of the previous round has
   // been seen low, or its stale high level could clear the new flag before
   // hclk has seen it. A reset during that time is held pending. The flag
   // falls only with no request in flight, so a request that hclk gave up
   // on can never be acknowledged into the next one.
-  assign seen_fresh = seen_fresh_q | !seen_sync;
+  //
+  // The loop has no reset of its own. rst_long, the internal reset held
+  // for RST_LONG clk edges, counts as the acknowledge seen low, which
+  // gives the flag (1) and seen_fresh_q (1) known values from the reset
+  // alone, and the acknowledge follows the flag. On a running block it
+  // changes nothing: seen_fresh_q is 0 only after a lower (flag 0) with
+  // the acknowledge seen high at every edge since, and no lower happens
+  // during rst, so rst_long could only act once the acknowledge had
+  // stayed high for RST_LONG edges after the flag fell. Its fall reaches
+  // seen_sync within 3 hclk and 2 clk periods plus one edge, 12 clk
+  // edges at the nominal periods (clk 0.833 ns, hclk 2.5 ns), and within
+  // RST_LONG for any hclk period up to 4.3 clk periods; hclk runs during
+  // rst, since the registers are reset synchronously.
+  always_ff @(posedge clk) begin
+    rst_age_q <= rst ? {rst_age_q[RST_LONG-2:0], 1'b1} : '0;
+  end
+
+  assign rst_long   = rst & rst_age_q[RST_LONG-1];
+  assign seen_fresh = seen_fresh_q | !seen_sync | rst_long;
   assign flag_raise = (rst | flag_pending_q) & seen_fresh;
   assign flag_lower = rst_flag_q & seen_sync & idle & !req_sync & !rst;
 

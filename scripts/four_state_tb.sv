@@ -12,6 +12,10 @@ module hds_four_state_tb;
   localparam real RESET_NS      = 100.0;
   localparam int  IDLE_CYCLES   = 600;
   localparam int  OUTPUT_COUNT  = 11;
+  // Interface document, section 6.1: at the nominal periods a data phase
+  // lasts at most 16 hclk cycles
+  localparam int  AHB_GAP       = 40;
+  localparam int  AHB_PHASE_MAX = 16;
 
   // ====================================================================
   // Ports
@@ -119,6 +123,113 @@ module hds_four_state_tb;
   end
 
   // ====================================================================
+  // Control state of the reset flag loop, and AHB reads after reset
+  // ====================================================================
+
+  // The flag between the clk and hclk sides, its acknowledge, their
+  // synchronized copies and the request line, read before the first access
+  int ahb_failures;
+  logic ahb_done;
+
+  function automatic int loop_unknown();
+    int count;
+    count = 0;
+    if ($isunknown(dut.u_regs.rst_flag_q))        begin $display("unknown: u_regs.rst_flag_q"); count++; end
+    if ($isunknown(dut.u_regs.seen_fresh_q))      begin $display("unknown: u_regs.seen_fresh_q"); count++; end
+    if ($isunknown(dut.u_regs.flag_pending_q))    begin $display("unknown: u_regs.flag_pending_q"); count++; end
+    if ($isunknown(dut.u_regs.seen_sync))         begin $display("unknown: u_regs.seen_sync"); count++; end
+    if ($isunknown(dut.u_ahb.rst_flag_sync))      begin $display("unknown: u_ahb.rst_flag_sync"); count++; end
+    if ($isunknown(dut.u_ahb.rst_flag_seen_q))    begin $display("unknown: u_ahb.rst_flag_seen_q"); count++; end
+    if ($isunknown(dut.u_ahb.req_q))              begin $display("unknown: u_ahb.req_q"); count++; end
+    return count;
+  endfunction
+
+  // One read: an address phase, then IDLE; the data phase must end with
+  // OKAY and the expected word within AHB_PHASE_MAX hclk cycles. Inputs
+  // change 0.2 ns after a rising hclk edge, outputs are read at the
+  // falling edge before the rising edge that ends each data-phase cycle.
+  task automatic ahb_read(input logic [15:0] address, input string name, output bit ended);
+    int cycles;
+    ahb_hsel   = 1'b1;
+    ahb_haddr  = address;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b0;
+    @(posedge hclk);
+    #0.2;
+    ahb_hsel   = 1'b0;
+    ahb_haddr  = 16'd0;
+    ahb_htrans = 2'b00;
+    ended  = 1'b0;
+    cycles = 0;
+    while (!ended && cycles < AHB_GAP) begin
+      @(negedge hclk);
+      cycles++;
+      if (ahb_hreadyout === 1'b1) begin
+        ended = 1'b1;
+      end else if (ahb_hreadyout !== 1'b0) begin
+        $display("AHB read of %s: ahb_hreadyout is %b in data-phase cycle %0d", name, ahb_hreadyout, cycles);
+      end
+      @(posedge hclk);
+      #0.2;
+    end
+    if (!ended) begin
+      $display("AHB read of %s: no end within %0d hclk cycles", name, AHB_GAP);
+      ahb_failures++;
+    end else if (cycles > AHB_PHASE_MAX) begin
+      $display("AHB read of %s: data phase of %0d hclk cycles, over %0d", name, cycles, AHB_PHASE_MAX);
+      ahb_failures++;
+    end
+  endtask
+
+  // hresp and hrdata in the cycle that ends the data phase
+  logic        last_hresp;
+  logic [31:0] last_hrdata;
+  always @(negedge hclk) begin
+    if (ahb_hreadyout === 1'b1) begin
+      last_hresp  = ahb_hresp;
+      last_hrdata = ahb_hrdata;
+    end
+  end
+
+  task automatic ahb_check(input logic [31:0] expect_word, input string name);
+    if (last_hresp !== 1'b0 || last_hrdata !== expect_word) begin
+      $display("AHB read of %s: hresp %b, hrdata %h, expected OKAY and %h", name, last_hresp,
+               last_hrdata, expect_word);
+      ahb_failures++;
+    end else begin
+      $display("AHB read of %s: OKAY, %h", name, last_hrdata);
+    end
+  endtask
+
+  initial begin
+    ahb_failures = 0;
+    ahb_done     = 1'b0;
+    wait (checking);
+    repeat (AHB_GAP) @(posedge hclk);
+    #0.2;
+    ahb_failures += loop_unknown();
+    // ID, then STATUS AHB_GAP hclk cycles after ID's address phase, or
+    // once the ID read has been given up after AHB_GAP cycles
+    fork
+      begin
+        bit ended;
+        ahb_read(16'h0000, "ID", ended);
+        if (ended) ahb_check(32'h4844_5301, "ID");
+      end
+      begin
+        repeat (AHB_GAP) @(posedge hclk);
+      end
+    join
+    #0.2;
+    begin
+      bit ended;
+      ahb_read(16'h0004, "STATUS", ended);
+      if (ended) ahb_check(32'h0000_0000, "STATUS");
+    end
+    ahb_done = 1'b1;
+  end
+
+  // ====================================================================
   // Unknown control outputs
   // ====================================================================
 
@@ -190,12 +301,16 @@ module hds_four_state_tb;
           failed++;
         end
       end
-      if (failed == 0) begin
-        $display("FOUR-STATE PASS: %0d control outputs known in all %0d samples after reset",
+      if (!ahb_done) begin
+        $display("AHB reads after reset did not finish within %0d clk cycles", IDLE_CYCLES);
+        ahb_failures++;
+      end
+      if (failed == 0 && ahb_failures == 0) begin
+        $display("FOUR-STATE PASS: %0d control outputs known in all %0d samples after reset, flag loop known, ID and STATUS reads OKAY",
                  OUTPUT_COUNT, samples);
       end else begin
-        $display("FOUR-STATE FAIL: %0d of %0d control outputs unknown after reset",
-                 failed, OUTPUT_COUNT);
+        $display("FOUR-STATE FAIL: %0d of %0d control outputs unknown after reset, %0d failures of the flag loop and AHB reads",
+                 failed, OUTPUT_COUNT, ahb_failures);
       end
     end
     $finish;
