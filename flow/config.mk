@@ -124,7 +124,18 @@ export PLACE_DENSITY         = 0.55
 # staying near 40% for over 1,500 iterations. R17's routed block came
 # from such a snapshot. The nets are reweighted for timing once, at 64%
 # overflow.
-export GLOBAL_PLACEMENT_ARGS = -timing_driven_net_reweight_overflow 64 -overflow 0.2
+#
+# The placer ends at 25% overflow. With 20%, R35's first placement (the
+# RTL of commit 1eed23f) stopped with GPL-0305 (a step length of Inf or
+# NaN): the unfenced cells stood at 23.9% at iteration 2,050 with the
+# wire length at 5.60e5 um, the extractor regions finished at iterations
+# 2,065 to 2,086 while the wire length grew to 1.79e6 um, and the
+# unfenced cells never came below 23.6% again. In R34 they had reached
+# 19.8% at iteration 1,648, as the extractor regions finished (1,630 to
+# 1,665). The placer's path up to its end does not depend on the
+# target, so at 25% the unfenced cells end near iteration 2,046 of the
+# same path, ahead of that growth.
+export GLOBAL_PLACEMENT_ARGS = -timing_driven_net_reweight_overflow 64 -overflow 0.25
 export POST_GLOBAL_PLACE_TCL = $(HDS_FLOW)/post_place.tcl
 
 # Scan chains are stitched on the globally placed cells, ahead of the
@@ -232,6 +243,10 @@ export HDS_ECO_SPLIT_HOLD       ?= on
 # to 82 minutes on 12 to 14 threads in R26 to R31), and R31, the build of
 # this flow, ran the first round only. HDS_ECO2 = on runs the second.
 export HDS_ECO2                  ?= off
+# The first round makes the later rounds' port-skew, wide-net and
+# repeater edits too, ahead of its own route (flow/eco.tcl); off gives
+# the first round of R31 to R34
+export HDS_ECO1_LATER_EDITS      ?= on
 export HDS_ECO2_SETUP_MARGIN      = 20
 export HDS_ECO2_FINAL_MARGIN      = 5
 export HDS_ECO2_REPEATER_SPACING  = 25
@@ -253,7 +268,7 @@ export HDS_ECO3_CENTER_DISTANCE   = 10
 # at SS with HDS_ECO_SPLIT_WIDE_SLEW ps of slew at a load, is split by
 # place into groups of at most HDS_ECO_SPLIT_WIDE_GROUP loads, each
 # behind an HDS_ECO_SPLIT_WIDE_BUFFER at its centre (eco2_split_wide_nets
-# in eco_round2.tcl)
+# in eco_procs.tcl)
 export HDS_ECO_SPLIT_WIDE        ?= on
 export HDS_ECO_SPLIT_WIDE_LOADS   = 20
 export HDS_ECO_SPLIT_WIDE_GROUP   = 16

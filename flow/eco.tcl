@@ -104,8 +104,36 @@ global_route -start_incremental
 # before), and setup at SS from -110.3 to -123.2 ps. Slew and
 # capacitance are therefore repaired to a margin, and setup to a margin
 # of its own.
+#
+# With HDS_ECO1_LATER_EDITS on, this round also makes the later rounds'
+# edits ahead of its own route: port registers to the mean clock arrival
+# (port_skew_eco.tcl), wide nets split by place and repeaters on slow
+# nets with one or two loads (eco_procs.tcl). Their names carry round 1.
+# R34 ran this round alone, and its sign-off misses were of the kinds
+# that those edits had answered in the second and third rounds of R32
+# and R33: setup at SS behind a BUFx24 on 80 loads of an extractor's
+# select net, and 14 late port registers.
+set ::hds_eco_round 1
+if {$::env(HDS_ECO1_LATER_EDITS) eq "on"} {
+    set later_edits 1
+} elseif {$::env(HDS_ECO1_LATER_EDITS) eq "off"} {
+    set later_edits 0
+} else {
+    utl::error FLW 249 "eco: HDS_ECO1_LATER_EDITS is $::env(HDS_ECO1_LATER_EDITS), not on or off"
+}
+if {$later_edits && $::env(HDS_ECO_PORT_SKEW) eq "on"} {
+    source [file join [file dirname [info script]] port_skew_eco.tcl]
+    hds_eco_port_skew_report before
+    hds_eco_port_skew $::env(HDS_ECO_PORT_SKEW_AIM) $::env(HDS_ECO_PORT_SKEW_REACH) \
+        $::env(HDS_ECO_PORT_SKEW_BUFFER) $::env(HDS_ECO_PORT_SKEW_CHAIN) $::env(HDS_ECO_PORT_SKEW_SLEW) \
+        $::env(HDS_ECO_PORT_SKEW_TAP_BUFFER) $::env(HDS_ECO_PORT_SKEW_TAP_REACH) $::env(HDS_ECO_PORT_SKEW_TAP_DELAY) \
+        $::env(HDS_ECO_PORT_SKEW_DELAY_CELLS) $::env(HDS_ECO_PORT_SKEW_GATE_AIM)
+}
 eco_clock_leaves $::env(HDS_ECO_CLOCK_SLEW)
 test_controls_free
+if {$later_edits} {
+    eco2_long_nets $::env(HDS_ECO2_REPEATER_SPACING) $::env(HDS_ECO2_REPEATER)
+}
 repair_design -slew_margin $::env(HDS_ECO_SLEW_MARGIN) -cap_margin $::env(HDS_ECO_SLEW_MARGIN) -verbose
 functional_mode
 trim_hold_buffers 10
@@ -115,6 +143,11 @@ if {$::env(HDS_ECO_SPLIT_HOLD) eq "on"} {
     utl::error FLW 241 "eco: HDS_ECO_SPLIT_HOLD is $::env(HDS_ECO_SPLIT_HOLD), not on or off"
 }
 eco_vt_swap $::env(HDS_ECO_SETUP_MARGIN)
+if {$later_edits && $::env(HDS_ECO_SPLIT_WIDE) eq "on"} {
+    eco2_split_wide_nets $::env(HDS_ECO_SPLIT_WIDE_LOADS) $::env(HDS_ECO_SPLIT_WIDE_GROUP) \
+        $::env(HDS_ECO_SPLIT_WIDE_BUFFER) $::env(HDS_ECO2_SETUP_MARGIN) $::env(HDS_ECO_SPLIT_WIDE_SLEW)
+    eco_setup split
+}
 repair_timing -setup -setup_margin $::env(HDS_ECO_SETUP_MARGIN) -sequence "sizeup,swap" -verbose
 test_controls_free
 # Hold. In R24, 110 of the hold misses at FF before the repair (worst

@@ -368,3 +368,230 @@ proc eco_release_around {inst_name} {
     }
     utl::info FLW 186 "eco: wires of $released more nets around $inst_name removed"
 }
+
+# The procedures below serve the first round and the later ones
+# (eco.tcl, eco_round2.tcl); their messages and new cells carry
+# ::hds_eco_round.
+
+# The pins over the slew limit at SS, test controls free, as
+# report_check_types lists them. A line that does not parse stops the
+# stage.
+proc eco2_slew_violators {} {
+    with_output_to_variable text {
+        report_check_types -max_slew -violators -corner slow
+    }
+    set pins {}
+    foreach line [split $text \n] {
+        if {![string match *VIOLATED* $line]} {
+            continue
+        }
+        if {![regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)} $line -> pin limit slew slack]} {
+            utl::error FLW 221 "eco round $::hds_eco_round: unparsed slew report line: $line"
+        }
+        lappend pins $pin
+    }
+    return $pins
+}
+
+# Step 2: chains of buffers on slow nets with one or two loads. A load
+# with a slew miss gets buffers, nearest the load first, at even steps
+# on the straight line from the driver, so that no step is longer than
+# the spacing.
+proc eco2_long_nets {spacing master} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set nets [dict create]
+    foreach name [eco2_slew_violators] {
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || $iterm eq "" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {[$net getSigType] eq "CLOCK"} {
+            continue
+        }
+        dict lappend nets [$net getName] $iterm
+    }
+    set chained 0
+    set inserted 0
+    dict for {name loads} $nets {
+        set net [$block findNet $name]
+        set driver ""
+        set count 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } else {
+                incr count
+            }
+        }
+        if {$driver eq "" || $count > 2 || [llength [$net getBTerms]] > 0} {
+            continue
+        }
+        lassign [$driver getAvgXY] - dx dy
+        foreach load $loads {
+            lassign [$load getAvgXY] - lx ly
+            set length [expr {double(abs($lx - $dx) + abs($ly - $dy)) / $dbu}]
+            set steps [expr {int(ceil($length / $spacing))}]
+            if {$steps < 2} {
+                continue
+            }
+            set target [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+            # Buffers k = steps-1 down to 1, each driving the one after it
+            for {set k [expr {$steps - 1}]} {$k >= 1} {incr k -1} {
+                set x [expr {($dx + ($lx - $dx) * double($k) / $steps) / $dbu}]
+                set y [expr {($dy + ($ly - $dy) * double($k) / $steps) / $dbu}]
+                incr inserted
+                set buffer eco${::hds_eco_round}_repeater_$inserted
+                insert_buffer -buffer_cell $master -load_pins $target \
+                    -buffer_name $buffer -net_name eco${::hds_eco_round}_repeater_net_$inserted -location [list $x $y]
+                set target [get_pins $buffer/A]
+            }
+            incr chained
+            utl::info FLW 222 [format "eco round $::hds_eco_round: %s to %s, %.1f um, %d buffers" \
+                $name [[$load getInst] getName]/[[$load getMTerm] getName] $length [expr {$steps - 1}]]
+        }
+    }
+    utl::info FLW 223 "eco round $::hds_eco_round: $inserted buffers on $chained loads of nets with one or two loads"
+}
+
+# Step 2c: wide nets split by place. On R31's block after its second
+# round (R32), the worst setup path at SS, -46.9 ps, ran from
+# g_extractor[4].u_extractor/s4_valid through wire13979, a BUFx24 that
+# drove 92 loads (83.8 fF) across the unit: its far loads read up to
+# 389 ps of slew at FF, 27 of the block's slew misses, and the OA21x2 on
+# the path took 197.2 ps behind it for 6.6 fF of load. The window select
+# nets have failed setup since R17 in one extractor or another, as the
+# whole route of each round moved their wires. A net with at least
+# min_loads loads that drives a slew miss, or that lies on a path under
+# the round's setup margin at SS with min_slew ps of slew or more at a
+# load (SS), has its loads cut in two across the
+# longer side of their box, again and again, until no group holds more
+# than max_group; each group gets a buffer (master) at its centre, fed
+# by the net's driver.
+proc eco2_split_groups {iterms max_group} {
+    if {[llength $iterms] <= $max_group} {
+        return [list $iterms]
+    }
+    set points {}
+    set x0 1e12
+    set x1 -1e12
+    set y0 1e12
+    set y1 -1e12
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] - x y
+        lappend points [list $iterm $x $y]
+        set x0 [expr {min($x0, $x)}]
+        set x1 [expr {max($x1, $x)}]
+        set y0 [expr {min($y0, $y)}]
+        set y1 [expr {max($y1, $y)}]
+    }
+    set index [expr {$x1 - $x0 >= $y1 - $y0 ? 1 : 2}]
+    set sorted [lsort -real -index $index $points]
+    set half [expr {[llength $sorted] / 2}]
+    set first {}
+    set second {}
+    foreach point [lrange $sorted 0 [expr {$half - 1}]] {
+        lappend first [lindex $point 0]
+    }
+    foreach point [lrange $sorted $half end] {
+        lappend second [lindex $point 0]
+    }
+    return [concat [eco2_split_groups $first $max_group] [eco2_split_groups $second $max_group]]
+}
+
+proc eco2_split_wide_nets {min_loads max_group master setup_margin min_slew} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set nets [dict create]
+    set missed [dict create]
+    test_controls_free
+    foreach name [eco2_slew_violators] {
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm ne "NULL" && $iterm ne "" && [$iterm getNet] ne "NULL"} {
+            dict set nets [[$iterm getNet] getName] [$iterm getNet]
+            dict set missed [[$iterm getNet] getName] 1
+        }
+    }
+    functional_mode
+    foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 2000 \
+                          -endpoint_path_count 1 -slack_max $setup_margin] {
+        foreach pin [[$path_end path] pins] {
+            if {[get_property $pin direction] ne "output"} {
+                continue
+            }
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm ne "NULL" && $iterm ne "" && [$iterm getNet] ne "NULL"} {
+                dict set nets [[$iterm getNet] getName] [$iterm getNet]
+            }
+        }
+    }
+    set split 0
+    set inserted 0
+    dict for {name net} $nets {
+        if {[$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0} {
+            continue
+        }
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } else {
+                lappend loads $iterm
+            }
+        }
+        if {$driver eq "" || [llength $loads] < $min_loads || [llength $loads] <= $max_group} {
+            continue
+        }
+        # A net on a slow path is split only where its wire dominates,
+        # which its loads' slew shows: a group buffer costs its own delay
+        # on every load (a trial on R32's block put two on a map read
+        # path, u_map/read_macro[2] to map_rdata[50], and took it to
+        # -7.7 ps at SS)
+        if {![dict exists $missed $name]} {
+            set worst 0.0
+            foreach iterm $loads {
+                set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+                set slew [expr {$pin eq "NULL" || $pin eq "" ? "" : [get_property $pin slew_max]}]
+                if {[string is double -strict $slew]} {
+                    set worst [expr {max($worst, $slew)}]
+                }
+            }
+            if {$worst < $min_slew} {
+                continue
+            }
+        }
+        set groups [eco2_split_groups $loads $max_group]
+        foreach group $groups {
+            set sx 0
+            set sy 0
+            set pins {}
+            foreach iterm $group {
+                lassign [$iterm getAvgXY] - x y
+                set sx [expr {$sx + $x}]
+                set sy [expr {$sy + $y}]
+                lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            }
+            set x [expr {$sx / double([llength $group]) / $dbu}]
+            set y [expr {$sy / double([llength $group]) / $dbu}]
+            incr inserted
+            insert_buffer -buffer_cell $master -load_pins $pins \
+                -buffer_name eco${::hds_eco_round}_split_$inserted \
+                -net_name eco${::hds_eco_round}_split_net_$inserted -location [list $x $y]
+        }
+        incr split
+        utl::info FLW 247 [format "eco round %s: %s, %d loads by %s, split into %d groups" \
+            $::hds_eco_round $name [llength $loads] [[$driver getInst] getName] [llength $groups]]
+    }
+    utl::info FLW 247 "eco round $::hds_eco_round: $split nets of $min_loads loads or more split, $inserted buffers ([dict size $nets] nets read)"
+    functional_mode
+}
