@@ -64,10 +64,12 @@ clocks must run during reset. At power-up all three resets must be asserted:
 two clk cycles, and ``trst_n``, so that the TAP and the BIST request start
 from reset. After power-up the resets may be asserted at any time, alone or
 overlapping, and released in any order. The tables are not cleared by any
-reset and must be loaded over AHB before traffic. The reset flag between the
-clk and hclk sides and its acknowledge have no reset, so a four-state
-simulation must start the block's flip-flops from 0 or random values, or the
-AHB responses stay unknown.
+reset and must be loaded over AHB before traffic. In a four-state
+simulation the block's flip-flops may start unknown: with ``rst_n`` held low
+for at least 16 clk cycles, and clk and hclk running, the reset flag between
+the clk and hclk sides and its acknowledge take known values during the
+reset (Specification, section 6), and the first AHB access ends within the
+16 hclk cycles of the Interface document, section 6.1.
 
 4 AHB-Lite Attachment
 =====================

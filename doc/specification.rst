@@ -490,15 +490,24 @@ acknowledge is seen, the internal reset has ended, the clk side is idle and
 the request line is seen low, so that a request that hclk gave up on can
 never be acknowledged into the next one.
 
-The flag and its acknowledge have no reset. The acknowledge follows the
-flag, the flag falls only once the acknowledge is seen, and the internal
-reset raises the flag or holds it pending, so from any start state they
-finish at most two rounds once ``rst_n`` has been low for two clk cycles.
-The power-up state therefore behaves as a second ``rst_n`` that comes while
-the acknowledge of the first is still high, which is the slowest case. With
-no reset in the loop, a four-state simulation keeps both unknown after
-power-up, and the AHB slave's responses with them, unless the simulator
-starts the flip-flops from known values. A unit-level simulation
+The flag and its acknowledge have no reset of their own. The acknowledge
+follows the flag, the flag falls only once the acknowledge is seen, and the
+internal reset raises the flag or holds it pending, so from any start state
+they finish at most two rounds once ``rst_n`` has been low for two clk
+cycles. The power-up state therefore behaves as a second ``rst_n`` that
+comes while the acknowledge of the first is still high, which is the
+slowest case. The internal reset held for 16 clk edges (``rst_long``) also
+counts as the acknowledge seen low, which gives the flag and its state
+known values from the reset alone, and the acknowledge, its synchronizers
+and the request line follow them. On a running block this term never
+acts: at the nominal periods a fallen flag's acknowledge is seen low
+within 12 clk edges, and the bound holds for any hclk period up to 4.3 clk
+periods (comment at ``rst_long`` in ``hds_regs``). A four-state simulation
+that holds ``rst_n`` low for at least 16 clk cycles, with clk and hclk
+running, therefore leaves none of the loop's state unknown, and the AHB
+slave answers its first access within the 16 hclk cycles of the Interface
+document, section 6.1 (``make check-fourstate``: resets held 100 ns and
+13.33 ns). A unit-level simulation
 with synchronizers modelled to resolve late measured at most 13.2 hclk cycles
 from the rise of ``rst_n`` to normal service. The interface promises normal
 service to every access whose address phase starts 16 hclk cycles or more
@@ -709,8 +718,7 @@ below. It is now fixed as numbers in the flow settings (``HDS_DIE_AREA`` and
 ``HDS_CORE_AREA``), so that a later netlist change does not move it, and the
 floorplan check holds the block to it. The die area of 35,090.0 um2 is the
 specification's upper limit. After the freeze an RTL change needs a reason from a report, a review
-finding or a failing test. The RTL was last changed at commit 16f1cb2, with a
-failing test for each change, and synthesizes to 62,644 standard cells and the nine macros (run R34).
+finding or a failing test. The RTL was last changed at commit 1eed23f.
 
 ======================================  ==========================================
 Item                                    Frozen RTL (commit 6d59a00)

@@ -442,3 +442,48 @@ proved equivalent. With the new check the checks of ``signoff run --only
 lock,design,bench`` pass (16 of 16 bench items). The eleven runs take 1.9 s
 of simulation together, and ``resets`` still ends near 7 us (0.11 s).
 Coverage and gate-level simulation were not run with the new check.
+
+The reset flag loop's ``rst_long`` (RTL of 1eed23f)
+----------------------------------------------------
+
+The default draw on the RTL of 1eed23f, with the bench before the check
+below, kept one survivor in the control draw::
+
+    PASS  mutants      2 of 2 items passed, 97 s
+            note: survivor 91 (control): rtl/hds_regs.sv:328: bit 12 of a constant inverted in 'rst ? {rst_age_q[RST_LONG-2:0], 1'b1} : '0', in the logic of u_regs.rst_age_q (Yosys's $mux, pin B, bit 12 of 16)
+
+Its report was overwritten by the next run, so the counts of that run
+are not given. With the mutant, ``rst_age_q`` keeps bit 12 set outside
+the reset, so ``rst_long`` acts after three edges of any later reset. A
+short ``rst_n`` that comes while the acknowledge of the previous reset
+is still high in clk then raises the flag at once, and the flag falls
+again as soon as the reset ends, on the stale acknowledge, before hclk
+has seen it. The hds Interface, section 6.2, lets the acknowledge of an
+earlier reset hold a reset back, not hide it. The ``resets`` run now
+has a long ``rst_n`` (20 clk cycles) followed, 4 to 19 clk cycles after
+its release, by one of 2 or 3 clk cycles, 32 placements in all; ID reads
+run back to back from 4 clk cycles after the second release for 40 hclk
+cycles, and at least one must end with ERROR. Applied by hand to a copy
+of the RTL, the mutant fails the run at the first placement::
+
+    ERROR 6996.200 ns, clk cycle 8399: rst_n of 2 clk cycles, 4 clk cycles after the release of a long one: no ERROR in 40 hclk cycles of reads, the AHB slave never saw it
+
+On the RTL of 1eed23f the run passes (``second rst_n while the
+acknowledge is high: 0 of 32 placements unseen by the AHB slave``), and
+placements with the second ``rst_n`` 0 to 3 clk cycles after the release
+are left out: the internal reset ends 3 clk edges after a release, so
+there the two resets are one. With the new check, ``make bench`` passes
+(16 of 16 items) and ``make coverage`` gives 675 of 677 lines and 276 of
+278 branches. The mutant check gives:
+
+==============  =====================  =====================
+Draw            All                    Control
+==============  =====================  =====================
+default         30 of 30 (1)           20 of 20 (2)
+``--seed 2``    28 of 30 (3)           19 of 20 (1)
+``--seed 3``    30 of 30 (2)           19 of 20 (0)
+==============  =====================  =====================
+
+The survivors of ``--seed 2`` (9, 21 and 90) and ``--seed 3`` (96) are
+the ones that the same draws kept on the RTL of 16f1cb2 (above). Gate-level simulation was
+not run with the new check before the layout of this RTL.

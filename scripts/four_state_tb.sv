@@ -9,7 +9,9 @@ module hds_four_state_tb;
   localparam real CLK_HALF_NS   = 0.4165;
   localparam real HCLK_HALF_NS  = 1.25;
   localparam real TCK_HALF_NS   = 10.0;
-  localparam real RESET_NS      = 100.0;
+  // The resets are held for reset_ns (+reset_ns=, default 100 ns) from
+  // time 0
+  real            reset_ns      = 100.0;
   localparam int  IDLE_CYCLES   = 600;
   localparam int  OUTPUT_COUNT  = 11;
   // Interface document, section 6.1: at the nominal periods a data phase
@@ -111,7 +113,10 @@ module hds_four_state_tb;
     test_mode  = 1'b0;
     scan_in    = 16'd0;
 
-    #(RESET_NS);
+    if ($value$plusargs("reset_ns=%f", reset_ns)) begin
+      $display("resets held for %0.3f ns", reset_ns);
+    end
+    #(reset_ns);
     #0.1 rst_n = 1'b1;
     #0.2 trst_n = 1'b1;
 

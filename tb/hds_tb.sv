@@ -1661,6 +1661,7 @@ module hds_tb;
     rst_n_through_table_reads(other);
     meta_data_at_reset(other);
     rst_n_inside_hresetn();
+    rst_n_while_acknowledge_high();
     hresetn_after_release(ADDR_ID);
     hresetn_after_release(16'h0008);
     transfers_inside_hresetn();
@@ -1865,6 +1866,52 @@ module hds_tb;
   endfunction
 
   // ID reads until one ends with OKAY
+  // An rst_n that falls while the acknowledge of the previous clk reset is
+  // still high in clk is only held back (hds Interface, section 6.2): the
+  // AHB slave must still see it. A long rst_n is followed, d clk cycles
+  // after its release, by one of 2 or 3 clk cycles, d from 4 to 19, so
+  // that the internal reset falls between the two (it ends 3 clk edges
+  // after a release) and the second rst_n comes within the time that the
+  // acknowledge of the first stays high; ID reads then run back
+  // to back from 4 clk cycles after the second release for 40 hclk
+  // cycles, and at least one must end with ERROR. An ERROR read is not
+  // retried; an OKAY read must carry the ID.
+  task automatic rst_n_while_acknowledge_high();
+    bit        error;
+    bit [31:0] data;
+    int        waits;
+    int        errors;
+    int        missed;
+    realtime   stop_at;
+
+    missed = 0;
+    for (int length = 2; length <= 3; length++) begin
+      for (int d = 4; d < 20; d++) begin
+        wait_for_okay();
+        pulse_rst_n(20);
+        wait_cycles(d);
+        pulse_rst_n(length);
+        wait_cycles(4);
+        errors = 0;
+        stop_at = $realtime + 40 * 2.5;  // hclk runs at 2.5 ns in this bench
+        while ($realtime < stop_at) begin
+          ahb_access(1'b0, ADDR_ID, '0, 3'd2, error, data, waits);
+          if (error)
+            errors++;
+          else if (data !== ID_VALUE)
+            fail($sformatf("ID read after a second rst_n: %h", data));
+        end
+        if (errors == 0) begin
+          missed++;
+          fail($sformatf("rst_n of %0d clk cycles, %0d clk cycles after the release of a long one: no ERROR in 40 hclk cycles of reads, the AHB slave never saw it",
+                         length, d));
+        end
+      end
+    end
+    $display("second rst_n while the acknowledge is high: %0d of 32 placements unseen by the AHB slave", missed);
+    wait_for_okay();
+  endtask
+
   task automatic wait_for_okay();
     bit        error;
     bit [31:0] data;

@@ -123,11 +123,11 @@ parasitics and 5% OCV.
 | Quarter-load power | at most 40% of full load, at SS 100 C and TT | 27.5% at SS, 25.5% at TT (R34); 27.6% and 25.5% (R33 and R32); 27.5% and 25.5% (R31) | R30 to R34, `make check-power` | met (not signed off) |
 | Logic checks | equivalence, RTL match, structure, crossings, gate simulation | all pass on the final netlist | R15, R34 | met |
 | Scan | 16 chains, shift through every chain | 16 chains, 18,483 bits shifted with no error on R34's final database (18,486 before the RTL mends) | R15, R34, `make check-scanshift` | met |
-| Four-state reset | no control output unknown after reset | 11 outputs known in 600 samples | `make check-fourstate` | met in RTL simulation |
+| Four-state reset | no control output unknown after reset | 11 outputs known in 600 samples, the reset flag loop's 7 signals known, and ID and STATUS reads after reset end with OKAY within 16 hclk cycles, with the resets held 100 ns and 13.33 ns (16 clk cycles), RTL of 1eed23f | `make check-fourstate` | met in RTL simulation |
 | Bump array | one 50 um checkerboard | 15 bumps, 8 VDD and 7 VSS | `make check-bumps` | met |
 | Bench | every run passes | 16 of 16 items pass | R34 sign-off | met |
-| Mutants | 26 of 30, 14 of 20 in control | on the mended RTL: 29 of 30, 20 of 20 (default draw, bench of a5af780; the survivor is proved redundant); 28 of 30, 19 of 20 (`--seed 2`); 30 of 30, 19 of 20 (`--seed 3`; both with the bench of 35722b6); survivors answered in the mutants record | `make mutants` | met |
-| Coverage | 90% of lines and of branches | 99.7% of lines, 99.3% of branches (mended RTL) | `make coverage` | met |
+| Mutants | 26 of 30, 14 of 20 in control | RTL of 1eed23f: 30 of 30, 20 of 20 (default draw); 28 of 30, 19 of 20 (`--seed 2`); 30 of 30, 19 of 20 (`--seed 3`); survivors answered in the mutants record | `make mutants` | met |
+| Coverage | 90% of lines and of branches | 99.7% of lines, 99.3% of branches (RTL of 1eed23f) | `make coverage` | met |
 
 The run table and the records of each run are in [runs/](runs/runs.rst);
 the R15 record holds the report excerpts of the first full pass, and the
@@ -221,7 +221,7 @@ checks are:
 
 | Target | Check | Bad input on which it fails |
 |---|---|---|
-| `make check-fourstate` | no control output unknown after reset, in Icarus | `tests/cases/four_state_no_out_valid_reset.patch` |
+| `make check-fourstate` | no control output unknown after reset, the reset flag loop known and two AHB reads ending with OKAY within 16 hclk cycles, in Icarus, with the resets held 100 ns and 13.33 ns | `tests/cases/four_state_no_out_valid_reset.patch`, `tests/cases/four_state_flag_loop_no_rst_long.patch` |
 | `make check-bist-status` | a BIST_STATUS capture that shows done also shows the final fail and per-macro bits, with each status bit skewed by up to a clk period plus 0.15 ns of launch skew, 400 trials of hds_mbist and hds_tap in Icarus (skew only, no metastability) | `tests/cases/bist_status_done_with_fail.patch` (17 of 400 trials fail) |
 | `make check-bumps` | feed points on one 50 um checkerboard | `tests/cases/bumps_*.toml` |
 | `make check-slvt` | share of SLVT cells | `tests/cases/slvt_heavy.v` |
