@@ -132,9 +132,11 @@ export PLACE_DENSITY         = 0.55
 # 2,065 to 2,086 while the wire length grew to 1.79e6 um, and the
 # unfenced cells never came below 23.6% again. In R34 they had reached
 # 19.8% at iteration 1,648, as the extractor regions finished (1,630 to
-# 1,665). The placer's path up to its end does not depend on the
-# target, so at 25% the unfenced cells end near iteration 2,046 of the
-# same path, ahead of that growth.
+# 1,665). The target also moves the placer's routability iterations, so
+# the path at 25% is another one: R35's second placement ran 19 of them
+# (17 at 20%), and the unfenced cells ended at iteration 2,307 and the
+# extractor regions at 2,313 to 2,329, all near 25%, with the wire length
+# at 5.59e5 um (R34: 5.63e5 um at 19.8%).
 export GLOBAL_PLACEMENT_ARGS = -timing_driven_net_reweight_overflow 64 -overflow 0.25
 export POST_GLOBAL_PLACE_TCL = $(HDS_FLOW)/post_place.tcl
 
