@@ -41,7 +41,11 @@
 #      HDS_ECO_PORT_SKEW_TAP_DELAY lies nearest the mean, inside the aim.
 #      At global route in R31, 20 of the 23 trunk port registers sat 42
 #      to 102 ps late, and no net of the tree in reach fitted: the south
-#      edge's leaves all arrive late.
+#      edge's leaves all arrive late. The other late registers of the
+#      same leaf net share that tap. On a copy of R34's routed block the first
+#      round tapped u_realigner/out_err alone: the others of its leaf
+#      then found the new tap as their nearest pin of the ancestor net,
+#      with no arrival yet, and were kept at +46 to +47 ps.
 #   3. A trunk port register whose clock pin is over
 #      HDS_ECO_PORT_SKEW_SLEW ps of slew at SS gets a buffer
 #      (HDS_ECO_PORT_SKEW_BUFFER) of its own at that pin. No net over
@@ -74,13 +78,17 @@ if {![info exists ::hds_port_skew_count]} {
     set ::hds_port_skew_count 0
 }
 
-# The input pin on a net nearest to a point, as {iterm distance-in-um}
-proc hds_nearest_sink {net x y} {
+# The input pin on a net nearest to a point, as {iterm distance-in-um};
+# pins of instances whose names match exclude are passed over
+proc hds_nearest_sink {net x y {exclude ""}} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set best ""
     set best_distance 1e12
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {$exclude ne "" && [string match $exclude [[$iterm getInst] getName]]} {
             continue
         }
         lassign [$iterm getAvgXY] -> sink_x sink_y
@@ -396,7 +404,12 @@ proc hds_eco_port_skew {aim reach master max_chain slew {tap_master ""} {tap_rea
             [expr {$least + $shift}] [expr {$most + $shift}]]
     }
 
-    # 2. Trunk port registers
+    # 2. Trunk port registers. A tap of 2b serves every other late
+    # register of the same leaf net that found no net either, also one
+    # met before the tap: they share the leaf's arrival. The round's new
+    # taps have no arrival yet, so the search for a tap passes over them.
+    set taps [dict create]
+    set late_kept {}
     foreach entry $::hds_trunk_registers {
         lassign $entry inst pin
         set value [hds_arrival $pin]
@@ -406,6 +419,7 @@ proc hds_eco_port_skew {aim reach master max_chain slew {tap_master ""} {tap_rea
         set clock_pin [$inst findITerm CLK]
         set home      [$clock_pin getNet]
         lassign [$clock_pin getAvgXY] -> pin_x pin_y
+        set tried {}
         set best ""
         set best_error [expr {abs($value - $mean)}]
         foreach candidate [hds_arrivals_in_reach $home $pin_x $pin_y $reach $slew] {
@@ -416,6 +430,15 @@ proc hds_eco_port_skew {aim reach master max_chain slew {tap_master ""} {tap_rea
                 set best_error $error
             }
         }
+        if {$best eq "" && $value > $mean + $aim && [dict exists $taps [$home getName]]} {
+            lassign [dict get $taps [$home getName]] tap_net tap_name predicted
+            $clock_pin disconnect
+            $clock_pin connect $tap_net
+            incr tapped
+            utl::info FLW 242 [format "eco round %s: port skew, %s from %+.1f ps to the tap %s of its leaf %s, predicted %+.1f ps" \
+                $::hds_eco_round [$inst getName] [expr {$value - $mean}] $tap_name [$home getName] $predicted]
+            continue
+        }
         if {$best eq "" && $value > $mean + $aim && $tap_master ne ""} {
             # 2b. A late register with no net in reach: a tap buffer of its
             # own from the ancestor net of its leaf whose arrival at its
@@ -425,12 +448,17 @@ proc hds_eco_port_skew {aim reach master max_chain slew {tap_master ""} {tap_rea
             set tap_error [expr {abs($value - $mean)}]
             set tap_arrival 0.0
             for {set net [hds_parent_net $home]} {$net ne ""} {set net [hds_parent_net $net]} {
-                set nearest [hds_nearest_sink $net $pin_x $pin_y]
-                if {$nearest eq "" || [lindex $nearest 1] > $tap_reach} {
+                set nearest [hds_nearest_sink $net $pin_x $pin_y "*port_skew_${::hds_eco_round}_*"]
+                if {$nearest eq ""} {
+                    lappend tried "[$net getName]: no pin"
                     continue
                 }
-                set arrival [hds_iterm_arrival [lindex $nearest 0]]
-                if {$arrival eq ""} {
+                set sink [lindex $nearest 0]
+                set arrival [hds_iterm_arrival $sink]
+                lappend tried [format "%s: %s/%s at %.1f um, %s" [$net getName] [[$sink getInst] getName] \
+                    [[$sink getMTerm] getName] [lindex $nearest 1] \
+                    [expr {$arrival eq "" ? "no arrival" : [format "%+.1f ps" [expr {$arrival - $mean}]]}]]
+                if {[lindex $nearest 1] > $tap_reach || $arrival eq ""} {
                     continue
                 }
                 set error [expr {abs($arrival + $tap_delay - $mean)}]
@@ -454,6 +482,8 @@ proc hds_eco_port_skew {aim reach master max_chain slew {tap_master ""} {tap_rea
                 $tap_input disconnect
                 $tap_input connect $tap
                 incr tapped
+                dict set taps [$home getName] [list [$clock_pin getNet] $name \
+                    [expr {$tap_arrival + $tap_delay - $mean}]]
                 utl::info FLW 242 [format "eco round %s: port skew, %s from %+.1f ps to a %s tap on %s, predicted %+.1f ps (%.1f ps at the tap point)" \
                     $::hds_eco_round [$inst getName] [expr {$value - $mean}] $tap_master [$tap getName] \
                     [expr {$tap_arrival + $tap_delay - $mean}] [expr {$tap_arrival - $mean}]]
@@ -461,6 +491,10 @@ proc hds_eco_port_skew {aim reach master max_chain slew {tap_master ""} {tap_rea
             }
         }
         if {$best eq ""} {
+            if {$value > $mean + $aim && $tap_master ne ""} {
+                lappend late_kept [list $inst $home $value [join $tried {; }]]
+                continue
+            }
             utl::info FLW 234 [format "eco round %s: port skew, %s at %+.1f ps, no net within %s um inside the aim, kept" \
                 $::hds_eco_round [$inst getName] [expr {$value - $mean}] $reach]
             continue
@@ -470,6 +504,26 @@ proc hds_eco_port_skew {aim reach master max_chain slew {tap_master ""} {tap_rea
         incr moved_registers
         utl::info FLW 234 [format "eco round %s: port skew, %s from %+.1f ps to %s, predicted %+.1f ps" \
             $::hds_eco_round [$inst getName] [expr {$value - $mean}] [$best getName] $best_error]
+    }
+    # Late registers kept before a later register of their leaf got a tap
+    # share it too
+    foreach entry $late_kept {
+        lassign $entry inst home value tried
+        if {[dict exists $taps [$home getName]]} {
+            lassign [dict get $taps [$home getName]] tap_net tap_name predicted
+            set clock_pin [$inst findITerm CLK]
+            $clock_pin disconnect
+            $clock_pin connect $tap_net
+            incr tapped
+            utl::info FLW 242 [format "eco round %s: port skew, %s from %+.1f ps to the tap %s of its leaf %s, predicted %+.1f ps" \
+                $::hds_eco_round [$inst getName] [expr {$value - $mean}] $tap_name [$home getName] $predicted]
+            continue
+        }
+        utl::info FLW 234 [format "eco round %s: port skew, %s at %+.1f ps, no net within %s um inside the aim, kept" \
+            $::hds_eco_round [$inst getName] [expr {$value - $mean}] $reach]
+        if {$tried ne ""} {
+            utl::info FLW 250 "eco round $::hds_eco_round: port skew, tap points read for [$inst getName]: $tried"
+        }
     }
     utl::info FLW 235 "eco round $::hds_eco_round: port skew, $moved_gates input gates and $moved_registers trunk port registers moved, $tapped tapped"
 
