@@ -431,12 +431,7 @@ proc hds_eco_port_skew {aim reach master max_chain slew {tap_master ""} {tap_rea
             }
         }
         if {$best eq "" && $value > $mean + $aim && [dict exists $taps [$home getName]]} {
-            lassign [dict get $taps [$home getName]] tap_net tap_name predicted
-            $clock_pin disconnect
-            $clock_pin connect $tap_net
-            incr tapped
-            utl::info FLW 242 [format "eco round %s: port skew, %s from %+.1f ps to the tap %s of its leaf %s, predicted %+.1f ps" \
-                $::hds_eco_round [$inst getName] [expr {$value - $mean}] $tap_name [$home getName] $predicted]
+            lappend late_kept [list $inst $home $value ""]
             continue
         }
         if {$best eq "" && $value > $mean + $aim && $tap_master ne ""} {
@@ -505,8 +500,7 @@ proc hds_eco_port_skew {aim reach master max_chain slew {tap_master ""} {tap_rea
         utl::info FLW 234 [format "eco round %s: port skew, %s from %+.1f ps to %s, predicted %+.1f ps" \
             $::hds_eco_round [$inst getName] [expr {$value - $mean}] [$best getName] $best_error]
     }
-    # Late registers kept before a later register of their leaf got a tap
-    # share it too
+    # Late registers of a leaf net with a tap share it
     foreach entry $late_kept {
         lassign $entry inst home value tried
         if {[dict exists $taps [$home getName]]} {
