@@ -718,7 +718,8 @@ below. It is now fixed as numbers in the flow settings (``HDS_DIE_AREA`` and
 ``HDS_CORE_AREA``), so that a later netlist change does not move it, and the
 floorplan check holds the block to it. The die area of 35,090.0 um2 is the
 specification's upper limit. After the freeze an RTL change needs a reason from a report, a review
-finding or a failing test. The RTL was last changed at commit 1eed23f.
+finding or a failing test. The RTL was last changed at commit 1eed23f, and
+synthesizes to 62,691 standard cells and the nine macros (run R35).
 
 ======================================  ==========================================
 Item                                    Frozen RTL (commit 6d59a00)
