@@ -11,8 +11,8 @@ Integration Notes
 
 The hds block is delivered as one flat hard block in ASAP7, to be placed
 eight times on the line card die, once for each 400GbE egress pipeline. It
-contains nine fakeram macros and 62,644 standard cells at synthesis (run
-R34). Its die is 235.440 x 149.040 um (core 231.120 x 144.720 um),
+contains nine fakeram macros and 62,691 standard cells at synthesis (run
+R35). Its die is 235.440 x 149.040 um (core 231.120 x 144.720 um),
 and the LEF gives the final outline. Every signal pin but ``clk`` and ``rst_n`` is on
 the south edge, where the egress spine runs. Ports, registers and behaviour
 are specified in the hds Interface document, and sizes, clocking and

@@ -74,6 +74,10 @@ R33    37ef40d      sign-off        -55.3     -0.76    +1.6    --        0      
 R34    c495839      global route    -102.7    --       -11.2   0         --       --           r34_rtl_mends_build.rst
 R34    c495839      detail route    --        --       --      --        0        --           r34_rtl_mends_build.rst
 R34    c495839      sign-off        -91.5     -1.70    +11.7   --        0        11,092       r34_rtl_mends_build.rst
+R35    1eed23f      global place    --        --       --      --        --       --           r35_flag_loop_build.rst
+R35    c566094      global route    -85.0     --       +6.4    0         --       --           r35_flag_loop_build.rst
+R35    f2270e9      detail route    --        --       --      --        0        --           r35_flag_loop_build.rst
+R35    907b6a2      sign-off        -66.0     -2.29    +2.9    --        0        11,104       r35_flag_loop_build.rst
 =====  ===========  ==============  ========  =======  ======  ========  =======  ===========  ============================
 
 (m) synthesized area with the 5,969 um2 of macros. R03 was made with
@@ -175,4 +179,11 @@ of 16f1cb2, every stage in one build folder in a clean clone of c495839
 with one repair round, signed off with ``--record`` in the clone
 brought forward to 6f087b9 (R34 record); its global-route hold is the flow's
 worst over its corners, and its sign-off hold is func at SS (FF: -4.3
-ps on 2 endpoints).
+ps on 2 endpoints). R35 is the whole block rebuilt after the reset flag loop's
+change (1eed23f), every stage in one build folder in a clean clone of
+1eed23f whose first placement stopped with GPL-0305 (its row); the clone
+was brought forward to c566094 for the second placement and to f2270e9
+by the start of the detailed route, with one repair round that also made
+the later rounds' edits, and signed off with ``--record`` in the clone
+brought forward to 907b6a2 (R35 record); its sign-off hold is the worst
+over its corners (SS).
