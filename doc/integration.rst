@@ -38,8 +38,9 @@ count from the mean clock arrival at the block's port registers. The Liberty
 model carries the clock insertion delay, so the chip's timing of the spine
 uses it and not an ideal clock. ``clk`` must run whenever the block is
 accessed over AHB, because a mapped access completes on the clk side.
-``hclk`` may stop while no AHB access is in progress, and a clk reset in that
-time is reported once ``hclk`` runs again.
+``hclk`` may stop while no AHB access is in progress. A clk reset that ends
+while ``hclk`` is stopped may be reported once ``hclk`` runs again, or not at
+all.
 
 3 Resets
 ========

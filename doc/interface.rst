@@ -475,7 +475,8 @@ BIST after release     if the BIST request is still 1, BIST runs again from the 
 
 A release that falls inside the synchronizer's recovery window may take one
 further clk edge. A second ``rst_n`` that comes before hclk has finished
-acknowledging the first is reported once that acknowledge has dropped.
+acknowledging the first is reported once that acknowledge has dropped. One
+that ends while hclk is stopped may go unreported.
 
 7.2 hresetn
 -----------

@@ -499,10 +499,13 @@ comes while the acknowledge of the first is still high, which is the
 slowest case. The internal reset held for 16 clk edges (``rst_long``) also
 counts as the acknowledge seen low, which gives the flag and its state
 known values from the reset alone, and the acknowledge, its synchronizers
-and the request line follow them. On a running block this term never
-acts: at the nominal periods a fallen flag's acknowledge is seen low
-within 12 clk edges, and the bound holds for any hclk period up to 4.3 clk
-periods (comment at ``rst_long`` in ``hds_regs``). A four-state simulation
+and the request line follow them. While hclk runs with a period of up
+to 4.3 clk periods this term never acts, because a fallen flag's
+acknowledge is seen low within 12 clk edges at the nominal periods
+(comment at ``rst_long`` in ``hds_regs``). While hclk is stopped the
+acknowledge can stay high, so a clk reset of 16 clk cycles or more raises
+the flag, and if the reset ends before hclk runs again the flag falls
+unseen and the reset is not reported. A four-state simulation
 that holds ``rst_n`` low for at least 16 clk cycles, with clk and hclk
 running, therefore leaves none of the loop's state unknown, and the AHB
 slave answers its first access within the 16 hclk cycles of the Interface

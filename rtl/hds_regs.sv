@@ -315,15 +315,17 @@ module hds_regs (
   // The loop has no reset of its own. rst_long, the internal reset held
   // for RST_LONG clk edges, counts as the acknowledge seen low, which
   // gives the flag (1) and seen_fresh_q (1) known values from the reset
-  // alone, and the acknowledge follows the flag. On a running block it
-  // changes nothing: seen_fresh_q is 0 only after a lower (flag 0) with
-  // the acknowledge seen high at every edge since, and no lower happens
-  // during rst, so rst_long could only act once the acknowledge had
-  // stayed high for RST_LONG edges after the flag fell. Its fall reaches
-  // seen_sync within 3 hclk and 2 clk periods plus one edge, 12 clk
-  // edges at the nominal periods (clk 0.833 ns, hclk 2.5 ns), and within
-  // RST_LONG for any hclk period up to 4.3 clk periods; hclk runs during
-  // rst, since the registers are reset synchronously.
+  // alone, and the acknowledge follows the flag. seen_fresh_q is 0 only
+  // after a lower (flag 0) with the acknowledge seen high at every edge
+  // since, and no lower happens during rst, so rst_long can only act once
+  // the acknowledge has stayed high for RST_LONG edges after the flag
+  // fell. While hclk runs, that fall reaches seen_sync within 3 hclk and
+  // 2 clk periods plus one edge, 12 clk edges at the nominal periods
+  // (clk 0.833 ns, hclk 2.5 ns), and within RST_LONG for any hclk period
+  // up to 4.3 clk periods, so the term never acts. While hclk is stopped
+  // the acknowledge can stay high: a reset of RST_LONG clk edges or more
+  // then raises the flag, and if the reset ends before hclk runs again,
+  // the flag falls unseen and that reset is not reported.
   always_ff @(posedge clk) begin
     rst_age_q <= rst ? {rst_age_q[RST_LONG-2:0], 1'b1} : '0;
   end

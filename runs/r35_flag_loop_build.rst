@@ -191,6 +191,7 @@ Found by reasoning or by the run, and not mended:
   (R35's worst path).
 - The placer's 25% target rests on one placement that converged; the
   growth after a region finishes, seen since R17, is not understood.
-- ``rst_long`` changes nothing on a running block only while hclk's
-  period is at most 4.3 clk periods (the bound in the RTL comment); the
-  bench runs the nominal periods only.
+- ``rst_long`` changes nothing only while hclk runs with a period of at
+  most 4.3 clk periods (the bound in the RTL comment); the bench runs the
+  nominal periods only. While hclk is stopped, a clk reset of 16 clk
+  cycles or more that ends before hclk runs again goes unreported.
