@@ -267,15 +267,18 @@ export HDS_ECO3_CENTER_LOADS      = 4
 export HDS_ECO3_CENTER_DISTANCE   = 10
 # In each later round, a net with at least HDS_ECO_SPLIT_WIDE_LOADS loads
 # that drives a slew miss, or lies on a path under HDS_ECO2_SETUP_MARGIN
-# at SS with HDS_ECO_SPLIT_WIDE_SLEW ps of slew at a load, is split by
-# place into groups of at most HDS_ECO_SPLIT_WIDE_GROUP loads, each
-# behind an HDS_ECO_SPLIT_WIDE_BUFFER at its centre (eco2_split_wide_nets
-# in eco_procs.tcl)
+# at SS with HDS_ECO_SPLIT_WIDE_SLEW ps of slew at a load or, in the
+# later rounds but not the first round's later edits, with
+# HDS_ECO_SPLIT_WIDE_WIRE ps of wire delay to a load, is split by place
+# into groups of at most HDS_ECO_SPLIT_WIDE_GROUP loads, each behind an
+# HDS_ECO_SPLIT_WIDE_BUFFER at its centre (eco2_split_wide_nets in
+# eco_procs.tcl)
 export HDS_ECO_SPLIT_WIDE        ?= on
 export HDS_ECO_SPLIT_WIDE_LOADS   = 20
 export HDS_ECO_SPLIT_WIDE_GROUP   = 16
 export HDS_ECO_SPLIT_WIDE_BUFFER  = BUFx4f_ASAP7_75t_L
 export HDS_ECO_SPLIT_WIDE_SLEW    = 150
+export HDS_ECO_SPLIT_WIDE_WIRE    = 60
 # Port registers outside HDS_ECO_PORT_SKEW_AIM ps of the mean clock
 # arrival at SS get their clock from another net of the ungated tree
 # with a pin within HDS_ECO_PORT_SKEW_REACH um, or an input gate up to

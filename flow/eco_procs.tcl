@@ -504,7 +504,50 @@ proc eco2_split_groups {iterms max_group} {
     return [concat [eco2_split_groups $first $max_group] [eco2_split_groups $second $max_group]]
 }
 
-proc eco2_split_wide_nets {min_loads max_group master setup_margin min_slew} {
+# The worst arrival at an iterm, per transition at SS, as {rise fall}
+# in ps, each "" where it has none
+proc eco_pin_arrivals {iterm} {
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq "NULL" || $pin eq ""} {
+        return {"" ""}
+    }
+    set vertex [lindex [$pin vertices] end]
+    set arrivals {}
+    foreach transition {rise fall} {
+        set path [sta::vertex_worst_arrival_path_rf $vertex $transition max]
+        lappend arrivals [expr {$path eq "NULL" || $path eq "" ? "" : [sta::time_sta_ui [sta::Path_arrival $path]]}]
+    }
+    return $arrivals
+}
+
+# The largest wire delay in ps from a net's driver to one of its loads,
+# read as the difference of their worst arrivals for the same
+# transition, after an incremental timing update (the round's earlier
+# splits change the graph); "" where no load has an arrival
+proc eco2_wire_delay {driver loads} {
+    sta::find_timing_cmd 0
+    lassign [eco_pin_arrivals $driver] driver_rise driver_fall
+    set worst ""
+    foreach iterm $loads {
+        foreach from [list $driver_rise $driver_fall] to [eco_pin_arrivals $iterm] {
+            if {$from eq "" || $to eq ""} {
+                continue
+            }
+            if {$worst eq "" || $to - $from > $worst} {
+                set worst [expr {$to - $from}]
+            }
+        }
+    }
+    return $worst
+}
+
+# min_wire, where above 0, also takes a net on a slow path whose wire
+# delay to a load is at least min_wire ps, whatever its loads' slew: the
+# worst path of R35 at sign-off (-66.0 ps at SS) crossed wire12063, a
+# BUFx24 with 58 loads whose far load, place5744, read 168.4 ps from the
+# buffer's output to its own, while the loads' slew before the route
+# stayed under 150 ps and the first round passed the net over.
+proc eco2_split_wide_nets {min_loads max_group master setup_margin min_slew {min_wire 0}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set nets [dict create]
@@ -557,6 +600,7 @@ proc eco2_split_wide_nets {min_loads max_group master setup_margin min_slew} {
         # on every load (a trial on R32's block put two on a map read
         # path, u_map/read_macro[2] to map_rdata[50], and took it to
         # -7.7 ps at SS)
+        set wire ""
         if {![dict exists $missed $name]} {
             set worst 0.0
             foreach iterm $loads {
@@ -567,7 +611,13 @@ proc eco2_split_wide_nets {min_loads max_group master setup_margin min_slew} {
                 }
             }
             if {$worst < $min_slew} {
-                continue
+                if {$min_wire <= 0} {
+                    continue
+                }
+                set wire [eco2_wire_delay $driver $loads]
+                if {$wire eq "" || $wire < $min_wire} {
+                    continue
+                }
             }
         }
         set groups [eco2_split_groups $loads $max_group]
@@ -589,8 +639,9 @@ proc eco2_split_wide_nets {min_loads max_group master setup_margin min_slew} {
                 -net_name eco${::hds_eco_round}_split_net_$inserted -location [list $x $y]
         }
         incr split
-        utl::info FLW 247 [format "eco round %s: %s, %d loads by %s, split into %d groups" \
-            $::hds_eco_round $name [llength $loads] [[$driver getInst] getName] [llength $groups]]
+        utl::info FLW 247 [format "eco round %s: %s, %d loads by %s, split into %d groups%s" \
+            $::hds_eco_round $name [llength $loads] [[$driver getInst] getName] [llength $groups] \
+            [expr {$wire eq "" ? "" : [format " (wire delay %.1f ps)" $wire]}]]
     }
     utl::info FLW 247 "eco round $::hds_eco_round: $split nets of $min_loads loads or more split, $inserted buffers ([dict size $nets] nets read)"
     functional_mode

@@ -32,9 +32,10 @@
 #      their hold allows (eco_split_hold_buffers in eco.tcl).
 #   1. SLVT twins on paths under HDS_ECO2_SETUP_MARGIN at SS; the
 #      layout stays the same, so no wire changes.
-#   1b. With HDS_ECO_SPLIT_WIDE on, a wide net that drives a slew miss or
-#      lies on a path under the margin is split by place into groups,
-#      each behind a buffer at its centre (eco2_split_wide_nets).
+#   1b. With HDS_ECO_SPLIT_WIDE on, a wide net that drives a slew miss,
+#      or lies on a path under the margin with a slow edge or a long wire
+#      delay at a load, is split by place into groups, each behind a
+#      buffer at its centre (eco2_split_wide_nets).
 #   2. A net with one or two loads and a slew miss at SS gets a chain of
 #      buffers along the line from its driver to each missed load, at
 #      most HDS_ECO2_REPEATER_SPACING um apart.
@@ -195,7 +196,8 @@ eco_vt_swap $round_margin
 eco_setup round$::hds_eco_round-swapped
 if {$::env(HDS_ECO_SPLIT_WIDE) eq "on"} {
     eco2_split_wide_nets $::env(HDS_ECO_SPLIT_WIDE_LOADS) $::env(HDS_ECO_SPLIT_WIDE_GROUP) \
-        $::env(HDS_ECO_SPLIT_WIDE_BUFFER) $round_margin $::env(HDS_ECO_SPLIT_WIDE_SLEW)
+        $::env(HDS_ECO_SPLIT_WIDE_BUFFER) $round_margin $::env(HDS_ECO_SPLIT_WIDE_SLEW) \
+        $::env(HDS_ECO_SPLIT_WIDE_WIRE)
     eco_setup round$::hds_eco_round-split
     # The groups' buffers add their own delay on paths whose other cells
     # the swap has already made SLVT: those are sized up, as in the

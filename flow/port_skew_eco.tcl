@@ -128,10 +128,22 @@ proc hds_iterm_arrival {iterm} {
 # to the point. The slew bound keeps moved pins off the tree's upper
 # nets: in R29 the 13 registers moved to them read up to 88.7 ps of
 # clock slew at TT, against 60.
+#
+# A net driven by a cell of this step (port_skew_*) is no target. Such a
+# cell drives one gate or a few registers, so each pin moved onto it
+# adds a large share of its load, which the arrival read before the move
+# does not show: R35's first round moved u_realigner/out_sop and dp_open
+# onto u_metadata/port_skew_net_grt_311545, the net of the output gate's
+# clock pin, predicting +18.1 ps, and sign-off read out_sop at +65.4 ps
+# with 72.1 ps of clock slew at TT.
 proc hds_arrivals_in_reach {home x y reach slew} {
     set found {}
     foreach net [hds_tree_nets $home] {
         if {$net eq $home} {
+            continue
+        }
+        set driver [hds_driver $net]
+        if {$driver ne "" && [string match "*port_skew_*" [[$driver getInst] getName]]} {
             continue
         }
         set nearest [hds_nearest_sink $net $x $y]
