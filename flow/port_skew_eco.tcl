@@ -46,6 +46,12 @@
 #      round tapped u_realigner/out_err alone: the others of its leaf
 #      then found the new tap as their nearest pin of the ancestor net,
 #      with no arrival yet, and were kept at +46 to +47 ps.
+#   2c. With delay cells given, a trunk port register earlier than the
+#      aim with no such net gets a chain at its own clock pin, chosen as
+#      for a gate in 1 (hds_eco_centre_gate). R35's three early event
+#      registers of u_ingress (ev_stray, ev_drop_bist, ev_drop_spacing)
+#      sat 55 to 58 ps ahead of the mean before its first and second
+#      rounds, with no net of the tree in reach at a fitting arrival.
 #   3. A trunk port register whose clock pin is over
 #      HDS_ECO_PORT_SKEW_SLEW ps of slew at SS gets a buffer
 #      (HDS_ECO_PORT_SKEW_BUFFER) of its own at that pin. No net over
@@ -422,6 +428,7 @@ proc hds_eco_port_skew {aim reach master max_chain slew {tap_master ""} {tap_rea
     # taps have no arrival yet, so the search for a tap passes over them.
     set taps [dict create]
     set late_kept {}
+    set chained 0
     foreach entry $::hds_trunk_registers {
         lassign $entry inst pin
         set value [hds_arrival $pin]
@@ -502,6 +509,15 @@ proc hds_eco_port_skew {aim reach master max_chain slew {tap_master ""} {tap_rea
                 lappend late_kept [list $inst $home $value [join $tried {; }]]
                 continue
             }
+            # 2c. An early register with no net in reach: a chain at its
+            # own clock pin, built as for a gate
+            if {$value < $mean - $aim && $delay_cells ne ""} {
+                set offset [expr {$value - $mean}]
+                if {[hds_eco_centre_gate [$inst getName] $clock_pin $offset $offset $aim $master $max_chain $delay_cells]} {
+                    incr chained
+                    continue
+                }
+            }
             utl::info FLW 234 [format "eco round %s: port skew, %s at %+.1f ps, no net within %s um inside the aim, kept" \
                 $::hds_eco_round [$inst getName] [expr {$value - $mean}] $reach]
             continue
@@ -531,7 +547,7 @@ proc hds_eco_port_skew {aim reach master max_chain slew {tap_master ""} {tap_rea
             utl::info FLW 250 "eco round $::hds_eco_round: port skew, tap points read for [$inst getName]: $tried"
         }
     }
-    utl::info FLW 235 "eco round $::hds_eco_round: port skew, $moved_gates input gates and $moved_registers trunk port registers moved, $tapped tapped"
+    utl::info FLW 235 "eco round $::hds_eco_round: port skew, $moved_gates input gates and $moved_registers trunk port registers moved, $tapped tapped, $chained early ones chained"
 
     # 3. A port register whose clock pin is over the slew bound (an upper
     # net of the tree, where an earlier round moved it) gets a buffer of
