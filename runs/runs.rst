@@ -78,6 +78,7 @@ R35    1eed23f      global place    --        --       --      --        --     
 R35    c566094      global route    -85.0     --       +6.4    0         --       --           r35_flag_loop_build.rst
 R35    f2270e9      detail route    --        --       --      --        0        --           r35_flag_loop_build.rst
 R35    907b6a2      sign-off        -66.0     -2.29    +2.9    --        0        11,104       r35_flag_loop_build.rst
+R36    156e0d8      sign-off        +6.6      0.00     +16.0   --        0        11,113       r36_second_round.rst
 =====  ===========  ==============  ========  =======  ======  ========  =======  ===========  ============================
 
 (m) synthesized area with the 5,969 um2 of macros. R03 was made with
@@ -186,4 +187,9 @@ was brought forward to c566094 for the second placement and to f2270e9
 by the start of the detailed route, with one repair round that also made
 the later rounds' edits, and signed off with ``--record`` in the clone
 brought forward to 907b6a2 (R35 record); its sign-off hold is the worst
-over its corners (SS).
+over its corners (SS). R36 is a second repair round on R35's block, run
+on its own with ``make flow-eco-resume ECO_ROUND=2`` in R35's build
+folder with the clone brought forward to 156e0d8, then the final stage
+and sign-off with ``--record`` on the clone at 4a41787 (R36 record); a
+third round on a copy of it was stopped by the kernel for lack of
+memory before its route ended and has no row.

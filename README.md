@@ -13,9 +13,9 @@ TAP are part of the block. It is one flat level in ASAP7, clocked at
 1.2 GHz, with about 62,000 standard cells at synthesis and nine fakeram
 macros.
 
-![hds routed, run R35](doc/images/hds_routed.png)
+![hds routed, run R36](doc/images/hds_routed.png)
 
-The picture shows the routed and repaired block of run R35, drawn by
+The picture shows the routed and repaired block of run R36, drawn by
 `make layout-picture` from its final database without fill, taps and the
 supply mesh: the eight map macros as four facing pairs along the north edge
 with the rule table at the east end, the four extractor groups under them,
@@ -29,67 +29,66 @@ FLOW_THREADS=14 SIGNOFF_RUN_ARGS=--record` on a clean checkout of commit
 e63e2c8), whose verdict was SIGNOFF FAIL with routing, DRC, LVS, slack,
 clocks, electrical and IR open.
 
-The latest build is run R35 ([record](runs/r35_flag_loop_build.rst)):
-every stage from synthesis to sign-off in one build folder, in a clean
-clone of commit 1eed23f (the RTL as it stands), with `make flow-final
-FLOW_THREADS=14`, the clone brought forward before placement to c566094
-(the placer's 25% target, after a first placement stopped with GPL-0305)
-and during the tree and global-route stages to f2270e9 (the port-skew
-step used by the repair round), about 4 hours in all; it was signed off
-with `--record` in the clone brought forward to 907b6a2 (pending rows,
-picture and documents only), and runs/signoff.csv holds its figures. Its
-verdict is SIGNOFF OPEN (25 passed; open: slack, clocks, electrical;
-no check failed): setup at SS -66.0 ps on 70 endpoints (an
-extractor select net behind a BUFx24 on 58 loads), port skew at SS
-65.4 ps on 7 of 1,593 port registers, clock slew at TT 72.1 ps on 3 pins,
-and slew over 320 ps on 89 to 115 pins; hold is met at every corner, and
-routing, DRC, LVS, IR, power and the logic checks pass. The best figures
-of the items still open come from R32 and R33, two and three repair
-rounds on a build of the RTL before the RTL mends of 16f1cb2 and 1eed23f
-(R31 to R33 records): setup at SS -46.9 ps (R32) and -55.3 ps (R33), and
-in R33 port skew 36.7 ps, clock slew 50.2 ps and slew on 48 to 53 pins.
-Their databases are gone with the machines that built them. The runs
-before R31 and their records are in the run table.
+The latest layout is run R36 ([record](runs/r36_second_round.rst)): the
+block of run R35 ([record](runs/r35_flag_loop_build.rst), every stage
+from synthesis to the fill stage's first repair round in one build
+folder, in a clean clone of commit 1eed23f brought forward to c566094
+and f2270e9 during the build) with a second repair round, run on its own
+with `make flow-eco-resume ECO_ROUND=2 FLOW_THREADS=14` in the clone
+brought forward to 156e0d8, then signed off with `make signoff
+FLOW_THREADS=14 SIGNOFF_RUN_ARGS=--record` in the clone at 4a41787
+(pending rows only); runs/signoff.csv holds its figures. The RTL as it
+stands synthesizes to R35's netlist (R36 record). Its verdict is
+SIGNOFF OPEN (27 passed; open: clocks; no check failed): port skew
+at SS is 54.0 ps on 12 of 1,593 port registers, against 41.7 ps. Setup
+is met at every corner (SS +6.6 ps), hold at every corner (FF +7.9 ps),
+slew and the clock slew (58.6 ps at TT) are met, and routing, DRC, LVS,
+IR, power and the logic checks pass. Port skew was met in R33 (36.7 ps,
+three repair rounds on the RTL before the RTL mends of 16f1cb2 and
+1eed23f), whose database is gone with the machine that built it. The
+runs before R31 and their records are in the run table.
 
 The committed flow runs one repair round in the fill stage, which also
 makes the later rounds' port-skew step (with tap buffers for late trunk
-port registers), repeaters on slow nets with one or two loads and the
-split of wide nets (`HDS_ECO1_LATER_EDITS = on`); it routes the whole
-block again (60 to 100 minutes). `HDS_ECO2 = on` adds a second round
-and `HDS_ECO3 = on` a third. The later rounds, run on their own with
-`make flow-eco-resume ECO_ROUND=2` or `3` (flow/eco_resume.tcl with
-flow/eco_round2.tcl), stay in the tree outside the build and CI: they
-made R32 at commit 34af4ec and R33 at commit 37ef40d, and R35's layout
-does not use them. The RTL was frozen at commit 6d59a00 and last changed
-at commit 1eed23f. The open items, each with its best figure and cause,
-are the rows of [signoff/pending](signoff/pending) and the table below,
-which names the run of each figure. Timing figures come from sign-off
-with extracted parasitics and 5% OCV.
+port registers and chains for early ones), repeaters on slow nets with
+one or two loads and the split of wide nets (`HDS_ECO1_LATER_EDITS =
+on`); it routes the whole block again (60 to 100 minutes). `HDS_ECO2 =
+on` adds a second round and `HDS_ECO3 = on` a third. The later rounds,
+run on their own with `make flow-eco-resume ECO_ROUND=2` or `3`
+(flow/eco_resume.tcl with flow/eco_round2.tcl), made R32 at commit
+34af4ec, R33 at commit 37ef40d and R36 at commit 156e0d8. A build from a
+clean checkout does not give R36 as it stands: the global-route stage
+and the first round have changed since R35 was built (R36 record). The
+RTL was frozen at commit 6d59a00 and last changed at commit 1eed23f;
+e409eba changed one of its comments. The open item, with its best
+figure and cause, is the row of [signoff/pending](signoff/pending) and
+the table below, which names the run of each figure. Timing figures
+come from sign-off with extracted parasitics and 5% OCV.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup in func at SS | 1.2 GHz (833 ps), 5% OCV, 25 ps uncertainty | R35: WNS -66.0 ps, 70 endpoints, TNS -2.29 ns (`u_map/g_macro[7].desc_word[54]` to `g_extractor[15].u_extractor/window[19]`); best R32: -46.9 ps, 22 endpoints, TNS -0.73 ns; R33: -55.3 ps, 26 endpoints; R34: -91.5 ps, 71 endpoints | R32 to R35 | open |
-| Setup at TT and FF | 833 ps | R35: TT +127.8 ps, FF +188.9 ps; R34: TT +114.0 ps, FF +182.8 ps; R33: TT +102.2 ps, FF +173.8 ps | R33 to R35 | met |
-| Hold | 8 ps uncertainty | R35: SS +2.9 ps, TT +5.8 ps, FF +3.0 ps in every mode; R34: FF -4.3 ps on 2 endpoints; R33: FF +1.6 ps | R33 to R35 | met |
-| Shift, capture, mbist modes | 100 MHz shift, 1.2 GHz capture | setup and hold in capture and mbist as in func; shift has no setup miss and hold as in func (R35) | R30, R35 | open (setup at SS) |
-| Port registers | within 5% of the period (41.7 ps) of the mean clock arrival | R35: 7 of 1,593 over at SS, 65.4 ps (`u_realigner/out_sop`, mean 657.1 ps), met at TT (39.5 ps) and FF (35.3 ps); best R33: 0 of 1,594 over, SS 36.7 ps, TT 27.2 ps, FF 28.1 ps; R34: 14 over at SS, 50.5 ps | R33 to R35 | open in R35, met in R32 and R33 |
-| Clock tree | built by script, macros on the register tree, clock slew 60 ps | R35: clock slew at TT 72.1 ps on 3 pins (`u_realigner/out_sop`); best R33: 50.2 ps; R34: 65.6 ps on one pin; clk latency 685.9 ps mean at SS (R33) | R28 to R35 | open in R35, met in R28 to R33 |
-| Slew and capacitance | Liberty's and 320 ps | R35: 89 pins over at SS, 98 at TT, 115 at FF (worst 431.3 ps at FF, `g_extractor[8].u_extractor/_2343_/A2`); best R33: 48, 51 and 53 pins (worst 410.2 ps at FF); R34: 60, 74, 113; R30: met at every corner; no capacitance miss | R30 to R35 | open in R35, met in R30 |
+| Core clock, setup in func at SS | 1.2 GHz (833 ps), 5% OCV, 25 ps uncertainty | R36: WNS +6.6 ps, no endpoint misses; R35: -66.0 ps, 70 endpoints, TNS -2.29 ns; R33: -55.3 ps, 26 endpoints | R33 to R36 | met in R36 |
+| Setup at TT and FF | 833 ps | R36: TT +136.1 ps, FF +192.7 ps; R35: TT +127.8 ps, FF +188.9 ps; R33: TT +102.2 ps, FF +173.8 ps | R33 to R36 | met |
+| Hold | 8 ps uncertainty | R36: SS +16.0 ps, TT +12.9 ps, FF +7.9 ps in every mode; R35: SS +2.9 ps, TT +5.8 ps, FF +3.0 ps; R33: FF +1.6 ps | R33 to R36 | met |
+| Shift, capture, mbist modes | 100 MHz shift, 1.2 GHz capture | setup and hold in capture and mbist as in func; shift has no setup miss and hold as in func (R36) | R30, R35, R36 | met in R36 |
+| Port registers | within 5% of the period (41.7 ps) of the mean clock arrival | R36: 12 of 1,593 over at SS, 54.0 ps (`u_ingress/s1_valid`, mean 655.6 ps), met at TT (37.9 ps) and FF (33.8 ps); R35: 7 over at SS, 65.4 ps; best R33: 0 of 1,594 over, SS 36.7 ps, TT 27.2 ps, FF 28.1 ps | R33 to R36 | open in R36, met in R32 and R33 |
+| Clock tree | built by script, macros on the register tree, clock slew 60 ps | R36: clock slew at TT 58.6 ps, clk latency 655.6 ps mean at SS over the port registers; R35: 72.1 ps on 3 pins; R33: 50.2 ps | R28 to R36 | met in R36 |
+| Slew and capacitance | Liberty's and 320 ps | R36: no pin over at any corner (worst 286.6 ps at SS, `g_extractor[7].u_extractor/_2302_/A2`), no capacitance miss; R35: 89 pins over at SS, 98 at TT, 115 at FF; R33: 48, 51 and 53 pins | R30 to R36 | met in R36 |
 | Line rate | 100% of minimum packets | 100% | bench `workload` | met in RTL and gate simulation |
 | First beat in to first beat out | at most 12 cycles | 10 cycles | every bench run | met in RTL and gate simulation |
-| Cells | about 50,000 | R35: 62,691 at synthesis, 70,507 placed (sign-off's and the SLVT check's counts); R34: 62,644 and 70,328; 61,872 at synthesis, 73,778 placed (fill and taps aside); 62,657 at synthesis with AO221x1, OAI22x1 and OA33x2 left out | R15; R19; R34; R35 | 24% (R19 25%) over at synthesis; 16 extractors is the smallest count allowed |
-| SLVT share | at most 28% of cells | 1.55% of 70,507 (R35, one round); 1.14% (R34, one round); 1.99% (R33); 3.85% (R30, five rounds) | R30 to R35, `make check-slvt` | met |
+| Cells | about 50,000 | R35 and R36: 62,691 at synthesis; R36: 70,583 placed (sign-off's and the SLVT check's counts); R35: 70,507; 61,872 at synthesis, 73,778 placed (fill and taps aside); 62,657 at synthesis with AO221x1, OAI22x1 and OA33x2 left out | R15; R19; R35; R36 | 24% (R19 25%) over at synthesis; 16 extractors is the smallest count allowed |
+| SLVT share | at most 28% of cells | 2.17% of 70,583 (R36, two rounds); 1.55% of 70,507 (R35, one round); 1.99% (R33); 3.85% (R30, five rounds) | R30 to R36, `make check-slvt` | met |
 | Outline | about 1.6:1 at 47% starting utilization | core 231.120 x 144.720 um, 1.597:1, 46.87%; die 235.440 x 149.040 um, 35,090.0 um2 | R15 | met |
-| Signal layers | M1 to M7 (M8, M9 for power) | M2 to M7; every round's whole route ends clean (R35: nine iterations, 93 minutes on 14 threads; R34: 64 minutes; R33: nine iterations, 78 minutes on 12 threads) | R24 to R35 | met |
-| DRC and LVS | no class of error beyond a stock block's | both pass (R24 to R35); sign-off's routing check passes on R29 to R35 | R28 to R35 | met |
-| Static IR drop | 3% at 1.25x full load (2.4% at full load) | R35: VSS 1.74% (12.2 mV), VDD 1.25% (8.8 mV), sign-off's drop items; R33: VSS 1.75% (12.2 mV); R31: VSS 1.75%, VDD 1.23% (`make ir-report IR_LABEL=R31`, the drop map in doc/images) | R31, R33 to R35 | met (sign-off's drop items pass) |
-| Idle power | at most 15% of full load, at SS 100 C and TT | 8.2% at SS, 4.9% at TT (R35); 7.9% and 4.7% (R34); 8.1% and 4.7% (R33) | R30 to R35, `make check-power` | met (not signed off) |
-| Quarter-load power | at most 40% of full load, at SS 100 C and TT | 27.7% at SS, 25.6% at TT (R35); 27.5% and 25.5% (R34); 27.6% and 25.5% (R33) | R30 to R35, `make check-power` | met (not signed off) |
-| Logic checks | equivalence, RTL match, structure, crossings, gate simulation | all pass on the final netlist | R15, R35 | met |
-| Scan | 16 chains, shift through every chain | 16 chains, 18,499 bits shifted with no error on R35's final database | R15, R35, `make check-scanshift` | met |
+| Signal layers | M1 to M7 (M8, M9 for power) | M2 to M7; every round's whole route ends clean (R36's second round: 14 iterations, 78 minutes on 14 threads; R35: nine iterations, 93 minutes; R33: nine iterations, 78 minutes on 12 threads) | R24 to R36 | met |
+| DRC and LVS | no class of error beyond a stock block's | both pass (R24 to R36); sign-off's routing check passes on R29 to R36 | R28 to R36 | met |
+| Static IR drop | 3% at 1.25x full load (2.4% at full load) | R36: VSS 1.74% (12.2 mV), VDD 1.25% (8.8 mV), sign-off's drop items; R35: the same; R31: VSS 1.75%, VDD 1.23% (`make ir-report IR_LABEL=R31`, the drop map in doc/images) | R31, R33 to R36 | met (sign-off's drop items pass) |
+| Idle power | at most 15% of full load, at SS 100 C and TT | 8.3% at SS, 4.9% at TT (R36); 8.2% and 4.9% (R35); 8.1% and 4.7% (R33) | R30 to R36, `make check-power` | met (not signed off) |
+| Quarter-load power | at most 40% of full load, at SS 100 C and TT | 27.7% at SS, 25.7% at TT (R36); 27.7% and 25.6% (R35); 27.6% and 25.5% (R33) | R30 to R36, `make check-power` | met (not signed off) |
+| Logic checks | equivalence, RTL match, structure, crossings, gate simulation | all pass on the final netlist | R15, R36 | met |
+| Scan | 16 chains, shift through every chain | 16 chains, 18,499 bits shifted with no error on R36's final database | R15, R36, `make check-scanshift` | met |
 | Four-state reset | no control output unknown after reset | 11 outputs known in 600 samples, the reset flag loop's 7 signals known, and ID and STATUS reads after reset end with OKAY within 16 hclk cycles, with the resets held 100 ns and 13.33 ns (16 clk cycles), RTL of 1eed23f | `make check-fourstate` | met in RTL simulation |
 | Bump array | one 50 um checkerboard | 15 bumps, 8 VDD and 7 VSS | `make check-bumps` | met |
-| Bench | every run passes | 16 of 16 items pass | R35 sign-off | met |
+| Bench | every run passes | 16 of 16 items pass | R36 sign-off | met |
 | Mutants | 26 of 30, 14 of 20 in control | RTL of 1eed23f: 30 of 30, 20 of 20 (default draw); 28 of 30, 19 of 20 (`--seed 2`); 30 of 30, 19 of 20 (`--seed 3`); survivors answered in the mutants record | `make mutants` | met |
 | Coverage | 90% of lines and of branches | 99.7% of lines, 99.3% of branches (RTL of 1eed23f) | `make coverage` | met |
 
@@ -102,24 +101,22 @@ Closed: the specification and interface documents, the review table, the
 reference model, the RTL and the frozen outline, the bench with its
 mutant and coverage scores on three draws, constraints for the four modes,
 scan stitching and shift, global routing without overflow, detailed
-routing to zero violations, DRC and LVS (R24 to R35), the static drop on
-both rails, setup at TT and FF, hold at every corner (R35); the hand-off
-views (`make views VIEWS_THREADS=4` printed VIEWS PASS on R30's and on
-R31's final databases, each corner's Liberty written in a session of its
-own; only the list of files and their sizes was read; not run on R33 to
-R35) and the power and IR reports. Open, each with a row in
-[signoff/pending](signoff/pending), on R35: setup at SS (-66.0 ps, an
-extractor window path behind a wide select net that the split passed
-over; best R32 -46.9 ps), port skew at SS (65.4 ps on 7 registers) and
-the clock slew at TT (72.1 ps on 3 pins), both from two port registers
-that the repair round moved onto a small net of the global-route step
-without counting the load it added (met in R33), and slew (89 to 115
-pins; best R33, 48 to 53). The repair routes the whole block in every
+routing to zero violations, DRC and LVS (R24 to R36), the static drop on
+both rails, and in R36 setup and hold at every corner, slew and the
+clock slew; the hand-off views (`make views VIEWS_THREADS=4` printed
+VIEWS PASS on R30's and on R31's final databases, each corner's Liberty
+written in a session of its own; only the list of files and their sizes
+was read; not run on R33 to R36) and the power and IR reports. Open, with
+a row in [signoff/pending](signoff/pending), on R36: port skew at SS
+(54.0 ps on 12 of 1,593 port registers; met in R33). The repair's
+port-skew step predicts a moved register's arrival without the wire and
+load that the move adds, and R36's moved and tapped registers came out 12
+to 24 ps later than predicted. The repair routes the whole block in every
 round, since its router on the kept wires stopped with DRT-1231 on an
 untouched pin in every trial (R24, R25, R27); that route moved setup at
-SS by 40 to 90 ps from each round's estimate in R32, R33 and R35 (R35:
-+20.2 ps after the split, -66.0 ps after the route). Every figure that
-rests on the fakeram macros' typical-only views is an estimate.
+SS from each round's estimate by 14 ps in R36 and by 40 to 90 ps in
+R32, R33 and R35. Every figure that rests on the fakeram macros'
+typical-only views is an estimate.
 
 ## Layout of the repository
 
