@@ -169,8 +169,30 @@ Six late registers (``s1_valid``, ``s1_cut``, ``dp_open``, ``s1_sop``,
 were kept, so the round could not have met port skew. Its router was
 killed by the kernel for lack of memory (30 GB resident) in its first
 pass (iteration 0), while the sign-off run of R36 drew on the same memory
-for its DRC; it has not been run again. The incremental route of the
-repair therefore stays untried on this block.
+for its DRC.
+
+The round was run again alone from the same block (``FLOW_THREADS=10``,
+15:44 to 17:10), with the same edits before the route. Its router on the
+kept wires stopped twice with DRT-1231 on pins that no edit had
+touched, and each time the round released the wires around the cell and
+started the router again::
+
+    [ERROR DRT-1231] Pin u_realigner/g_entry\[5\].data\[435\]$_DFF_P_/D does not have access point
+    [INFO FLW-0186] eco: wires of 45 more nets around u_realigner/g_entry\[5\].data\[435\]$_DFF_P_ removed
+    [INFO DRT-0199]   Number of violations = 6307.
+    [INFO DRT-0199]   Number of violations = 3001.
+    [ERROR DRT-1231] Pin g_extractor\[1\].u_extractor/field_p1\[1\]$_DFF_P_/SI does not have access point
+    [INFO FLW-0186] eco: wires of 27 more nets around g_extractor\[1\].u_extractor/field_p1\[1\]$_DFF_P_ removed
+    [INFO DRT-0199]   Number of violations = 7167.
+
+The first stop came during iteration 0, the second during iteration 2
+(after 6,307 and 3,001 violations), and the third attempt stood at 7,167
+violations after its iteration 0. Each attempt's iteration 0 took about
+20 minutes. The run was ended after 86 minutes, in the third attempt's
+iteration 1, since it could not have ended in time to be signed off; it
+has no result. As in R24, R25 and R27, the router on the kept wires
+stops on untouched pins, and its iteration 0 is no shorter than the
+whole route's.
 
 Weaknesses
 ----------

@@ -191,5 +191,5 @@ over its corners (SS). R36 is a second repair round on R35's block, run
 on its own with ``make flow-eco-resume ECO_ROUND=2`` in R35's build
 folder with the clone brought forward to 156e0d8, then the final stage
 and sign-off with ``--record`` on the clone at 4a41787 (R36 record); a
-third round on a copy of it was stopped by the kernel for lack of
-memory before its route ended and has no row.
+third round on a copy of it, routed on the kept wires, was ended before
+its route did and has no row.

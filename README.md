@@ -113,7 +113,8 @@ port-skew step predicts a moved register's arrival without the wire and
 load that the move adds, and R36's moved and tapped registers came out 12
 to 24 ps later than predicted. The repair routes the whole block in every
 round, since its router on the kept wires stopped with DRT-1231 on an
-untouched pin in every trial (R24, R25, R27); that route moved setup at
+untouched pin in every trial (R24, R25, R27, and twice in 86 minutes
+in a third round on a copy of R36); that route moved setup at
 SS from each round's estimate by 14 ps in R36 and by 40 to 90 ps in
 R32, R33 and R35. Every figure that rests on the fakeram macros'
 typical-only views is an estimate.
