@@ -321,6 +321,16 @@ export HDS_ECO_PORT_SKEW_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L H
 # window gate 35.6 ps earlier for one register 38.7 ps late, on the
 # extractor window paths that miss setup at SS
 export HDS_ECO_PORT_SKEW_GATE_AIM    = 40
+# In a resumed round (make flow-eco-resume), with HDS_ECO_PORT_SKEW_TRIAL
+# on, each trunk port register outside HDS_ECO_PORT_SKEW_TRIAL_AIM ps of
+# the mean plus HDS_ECO_PORT_SKEW_TRIAL_CENTRE gets the move or tap whose
+# trial on the block, with the touched nets' wires estimated, lands it
+# nearest that centre (port_skew_trial.tcl); a late one's tap is one of
+# HDS_ECO_PORT_SKEW_TRIAL_MASTERS, an early one's one of the delay cells
+export HDS_ECO_PORT_SKEW_TRIAL        ?= off
+export HDS_ECO_PORT_SKEW_TRIAL_AIM     = 25
+export HDS_ECO_PORT_SKEW_TRIAL_CENTRE  = -5
+export HDS_ECO_PORT_SKEW_TRIAL_MASTERS = BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
 
 # ======================================================================
 # Timing repair on the routed block, and final report

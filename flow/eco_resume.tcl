@@ -50,6 +50,10 @@ source $::env(FASTROUTE_TCL)
 source [file join [file dirname [info script]] global_route.tcl]
 
 eco_extract $database 6_1_resume${round}_before
+# The block and its extraction as the port-skew trial reads them
+# (port_skew_trial.tcl)
+set ::hds_eco_trial_files [list 6_1_fill.odb 6_1_fill.sdc \
+    [file join $::env(RESULTS_DIR) 6_1_resume${round}_before.spef]]
 
 set ::hds_eco_round  $round
 set ::hds_eco_center [expr {$round == 3}]

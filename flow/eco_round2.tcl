@@ -26,7 +26,10 @@
 # an edit is sign-off's. The edits, in order:
 #   0. With HDS_ECO_PORT_SKEW on, port registers outside the aim around
 #      the mean clock arrival get a clock from another net of the tree,
-#      or the input gate a buffer at its clock pin (port_skew_eco.tcl).
+#      or the input gate a buffer at its clock pin (port_skew_eco.tcl);
+#      with HDS_ECO_PORT_SKEW_TRIAL on as well, in a resumed round, the
+#      trunk port registers' edits are chosen by trial
+#      (port_skew_trial.tcl).
 #   0b. With HDS_ECO_SPLIT_HOLD on, loads of hold buffers on paths under
 #      HDS_ECO2_SETUP_MARGIN at SS go back to the buffers' inputs where
 #      their hold allows (eco_split_hold_buffers in eco.tcl).
@@ -179,10 +182,22 @@ global_route -start_incremental
 # Port registers back inside the sign-off window (port_skew_eco.tcl)
 if {$::env(HDS_ECO_PORT_SKEW) eq "on"} {
     source [file join [file dirname [info script]] port_skew_eco.tcl]
+    # The trunk port registers by trial (step 2t), in a resumed round only,
+    # whose block on disk is the one loaded here
+    set trunk_step 1
+    if {$::env(HDS_ECO_PORT_SKEW_TRIAL) eq "on"} {
+        if {![info exists ::hds_eco_trial_files]} {
+            utl::error FLW 236 "eco round $::hds_eco_round: HDS_ECO_PORT_SKEW_TRIAL is on, which only a resumed round (make flow-eco-resume) serves"
+        }
+        hds_eco_port_skew_trial {*}$::hds_eco_trial_files
+        set trunk_step 0
+    } elseif {$::env(HDS_ECO_PORT_SKEW_TRIAL) ne "off"} {
+        utl::error FLW 236 "eco round $::hds_eco_round: HDS_ECO_PORT_SKEW_TRIAL is $::env(HDS_ECO_PORT_SKEW_TRIAL), not on or off"
+    }
     hds_eco_port_skew $::env(HDS_ECO_PORT_SKEW_AIM) $::env(HDS_ECO_PORT_SKEW_REACH) \
         $::env(HDS_ECO_PORT_SKEW_BUFFER) $::env(HDS_ECO_PORT_SKEW_CHAIN) $::env(HDS_ECO_PORT_SKEW_SLEW) \
         $::env(HDS_ECO_PORT_SKEW_TAP_BUFFER) $::env(HDS_ECO_PORT_SKEW_TAP_REACH) $::env(HDS_ECO_PORT_SKEW_TAP_DELAY) \
-        $::env(HDS_ECO_PORT_SKEW_DELAY_CELLS) $::env(HDS_ECO_PORT_SKEW_GATE_AIM)
+        $::env(HDS_ECO_PORT_SKEW_DELAY_CELLS) $::env(HDS_ECO_PORT_SKEW_GATE_AIM) $trunk_step
 } elseif {$::env(HDS_ECO_PORT_SKEW) ne "off"} {
     utl::error FLW 236 "eco round $::hds_eco_round: HDS_ECO_PORT_SKEW is $::env(HDS_ECO_PORT_SKEW), not on or off"
 }

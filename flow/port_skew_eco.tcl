@@ -77,6 +77,7 @@
 # over sign-off's, the corner with the widest spread.
 
 source [file join [file dirname [info script]] clock_procs.tcl]
+set ::hds_port_skew_dir [file dirname [file normalize [info script]]]
 
 # Names of the chain buffers carry the round (grt for the global-route
 # stage) and count on across the rounds of one session
@@ -319,7 +320,90 @@ proc hds_eco_centre_gate {gate_name clock_pin least most aim master max_chain de
     return 1
 }
 
-proc hds_eco_port_skew {aim reach master max_chain slew {tap_master ""} {tap_reach 0} {tap_delay 0} {delay_cells ""} {gate_aim 0}} {
+# A tap: a cell of master at location (um) in front of a register's
+# clock pin, fed from net; returns the cell
+proc hds_eco_tap {clock_pin master location net} {
+    set name [[$clock_pin getInst] getName]
+    incr ::hds_port_skew_count
+    set cell_name port_skew_${::hds_eco_round}_$::hds_port_skew_count
+    insert_buffer -buffer_cell $master -load_pins [sta::find_pin "$name/CLK"] \
+        -buffer_name $cell_name -net_name port_skew_net_${::hds_eco_round}_$::hds_port_skew_count \
+        -location $location
+    # The tool prefixes and numbers the name: the cell is read back as
+    # the driver of the clock pin
+    set driver [hds_driver [$clock_pin getNet]]
+    if {$driver eq ""} {
+        utl::error FLW 237 "eco round $::hds_eco_round: port skew, no driver at $name/CLK after $cell_name"
+    }
+    set input [[$driver getInst] findITerm A]
+    $input disconnect
+    $input connect $net
+    return [$driver getInst]
+}
+
+# 2t. With HDS_ECO_PORT_SKEW_TRIAL on, in a resumed round: the trunk port
+# registers' edits are chosen by trial in a session of its own on the
+# round's block as written (port_skew_trial.tcl), and made here, in
+# place of steps 2 to 2c. The plan is kept beside the block.
+proc hds_eco_port_skew_trial {database sdc spef} {
+    set plan [file join $::env(RESULTS_DIR) 6_1_port_skew_plan$::hds_eco_round.txt]
+    file delete -force $plan
+    set ::env(HDS_TRIAL_DB)    $database
+    set ::env(HDS_TRIAL_SDC)   $sdc
+    set ::env(HDS_TRIAL_SPEF)  $spef
+    set ::env(HDS_TRIAL_PLAN)  $plan
+    set ::env(HDS_TRIAL_ROUND) $::hds_eco_round
+    exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+        [file join $::hds_port_skew_dir port_skew_trial.tcl] >@ stdout 2>@ stderr
+    if {![file exists $plan]} {
+        utl::error FLW 267 "eco round $::hds_eco_round: port skew trial wrote no plan $plan"
+    }
+    set block [ord::get_db_block]
+    set file [open $plan]
+    set lines [split [string trim [read $file]] "\n"]
+    close $file
+    # Output nets of the trial session's taps, by their names there
+    set tap_nets [dict create]
+    set made 0
+    foreach line $lines {
+        if {[string trim $line] eq ""} {
+            continue
+        }
+        lassign $line kind name net_name
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            utl::error FLW 267 "eco round $::hds_eco_round: port skew plan names no register $name"
+        }
+        if {[dict exists $tap_nets $net_name]} {
+            set net [dict get $tap_nets $net_name]
+        } else {
+            set net [$block findNet $net_name]
+        }
+        if {$net eq "NULL"} {
+            utl::error FLW 267 "eco round $::hds_eco_round: port skew plan names no net $net_name"
+        }
+        set clock_pin [$inst findITerm CLK]
+        if {$kind eq "move"} {
+            set predicted [lindex $line 3]
+            $clock_pin disconnect
+            $clock_pin connect $net
+            utl::info FLW 268 [format "eco round %s: port skew, %s moved to %s, predicted %+.1f ps by trial" \
+                $::hds_eco_round $name [$net getName] $predicted]
+        } elseif {$kind eq "tap"} {
+            lassign $line - - - master x y predicted trial_net
+            set cell [hds_eco_tap $clock_pin $master [list $x $y] $net]
+            dict set tap_nets $trial_net [$clock_pin getNet]
+            utl::info FLW 268 [format "eco round %s: port skew, %s behind a %s (%s) at (%.1f, %.1f) fed from %s, predicted %+.1f ps by trial" \
+                $::hds_eco_round $name $master [$cell getName] $x $y [$net getName] $predicted]
+        } else {
+            utl::error FLW 267 "eco round $::hds_eco_round: port skew plan line not read: $line"
+        }
+        incr made
+    }
+    utl::info FLW 268 "eco round $::hds_eco_round: port skew, $made trial edits made from $plan"
+}
+
+proc hds_eco_port_skew {aim reach master max_chain slew {tap_master ""} {tap_reach 0} {tap_delay 0} {delay_cells ""} {gate_aim 0} {trunk_step 1}} {
     set block [ord::get_db_block]
     set tapped 0
     set dbu   [$block getDbUnitsPerMicron]
@@ -429,7 +513,11 @@ proc hds_eco_port_skew {aim reach master max_chain slew {tap_master ""} {tap_rea
     set taps [dict create]
     set late_kept {}
     set chained 0
-    foreach entry $::hds_trunk_registers {
+    set trunk_entries $::hds_trunk_registers
+    if {!$trunk_step} {
+        set trunk_entries {}
+    }
+    foreach entry $trunk_entries {
         lassign $entry inst pin
         set value [hds_arrival $pin]
         if {$value eq "" || abs($value - $mean) <= $aim} {
@@ -483,18 +571,8 @@ proc hds_eco_port_skew {aim reach master max_chain slew {tap_master ""} {tap_rea
                 }
             }
             if {$tap ne ""} {
-                incr ::hds_port_skew_count
-                set name port_skew_${::hds_eco_round}_$::hds_port_skew_count
-                insert_buffer -buffer_cell $tap_master -load_pins [get_pins [get_full_name $pin]] \
-                    -buffer_name $name -net_name port_skew_net_${::hds_eco_round}_$::hds_port_skew_count \
-                    -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]]
-                set driver [hds_driver [$clock_pin getNet]]
-                if {$driver eq ""} {
-                    utl::error FLW 237 "eco round $::hds_eco_round: port skew, no driver at [$inst getName]/CLK after $name"
-                }
-                set tap_input [[$driver getInst] findITerm A]
-                $tap_input disconnect
-                $tap_input connect $tap
+                set name [[hds_eco_tap $clock_pin $tap_master \
+                    [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] $tap] getName]
                 incr tapped
                 dict set taps [$home getName] [list [$clock_pin getNet] $name \
                     [expr {$tap_arrival + $tap_delay - $mean}]]
