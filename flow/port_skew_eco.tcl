@@ -326,9 +326,23 @@ proc hds_eco_tap {clock_pin master location net} {
     set name [[$clock_pin getInst] getName]
     incr ::hds_port_skew_count
     set cell_name port_skew_${::hds_eco_round}_$::hds_port_skew_count
+    # A delay cell is dont_use in the flow (the platform's *xp* pattern):
+    # freed for this insertion only, as hold_leftovers.tcl does
+    set barred 0
+    foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $master]} {
+            set barred 1
+        }
+    }
+    if {$barred} {
+        unset_dont_use [get_lib_cells */$master]
+    }
     insert_buffer -buffer_cell $master -load_pins [sta::find_pin "$name/CLK"] \
         -buffer_name $cell_name -net_name port_skew_net_${::hds_eco_round}_$::hds_port_skew_count \
         -location $location
+    if {$barred} {
+        set_dont_use [get_lib_cells */$master]
+    }
     # The tool prefixes and numbers the name: the cell is read back as
     # the driver of the clock pin
     set driver [hds_driver [$clock_pin getNet]]
