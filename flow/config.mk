@@ -331,6 +331,9 @@ export HDS_ECO_PORT_SKEW_TRIAL        ?= off
 export HDS_ECO_PORT_SKEW_TRIAL_AIM     = 25
 export HDS_ECO_PORT_SKEW_TRIAL_CENTRE  = -5
 export HDS_ECO_PORT_SKEW_TRIAL_MASTERS = BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
+# Port registers that the search from the ports misses on R36's block
+# and sign-off counts (port_skew_trial.tcl)
+export HDS_ECO_PORT_SKEW_TRIAL_EXTRA   = u_ingress/ev_stray* u_ingress/ev_drop_bist*
 
 # ======================================================================
 # Timing repair on the routed block, and final report
