@@ -331,9 +331,13 @@ export HDS_ECO_PORT_SKEW_TRIAL        ?= off
 export HDS_ECO_PORT_SKEW_TRIAL_AIM     = 25
 export HDS_ECO_PORT_SKEW_TRIAL_CENTRE  = -5
 export HDS_ECO_PORT_SKEW_TRIAL_MASTERS = BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
-# Port registers that the search from the ports misses on R36's block
-# and sign-off counts (port_skew_trial.tcl)
-export HDS_ECO_PORT_SKEW_TRIAL_EXTRA   = u_ingress/ev_stray* u_ingress/ev_drop_bist*
+# Port registers that sign-off counts and the search from the ports
+# missed in some sessions (hds_eco_trunk_registers_named)
+export HDS_ECO_PORT_SKEW_EXTRA         = u_ingress/ev_stray* u_ingress/ev_drop_bist* dp_open*
+# The swap stage (make flow-eco-swap, flow/eco_swap.tcl): the leaf clock
+# buffer of a trunk port register over HDS_ECO_SWAP_LATE ps behind the
+# mean gets its SLVT twin
+export HDS_ECO_SWAP_LATE               = 30
 
 # ======================================================================
 # Timing repair on the routed block, and final report

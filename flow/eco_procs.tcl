@@ -6,6 +6,20 @@
 # eco_resume.tcl, which runs a later round on a block that the stage
 # has already repaired. eco_round2.tcl uses them too.
 
+# A stage that rewrites the repaired block keeps the block it found as
+# kept, and a rerun of the stage starts again from that kept block
+proc eco_start_from_kept {database kept label} {
+    if {![file exists $database]} {
+        utl::error FLW 245 "$label: no repaired block $database"
+    }
+    if {[file exists $kept]} {
+        file copy -force $kept $database
+        utl::info FLW 246 "$label: starts again from $kept"
+    } else {
+        file copy $database $kept
+    }
+}
+
 # Extraction drops the router's patches from the database, so the
 # routed block is extracted in a session of its own, and this one only
 # once its result is written

@@ -24,23 +24,14 @@ if {$round ni {2 3}} {
 }
 set database [file join $::env(RESULTS_DIR) 6_1_fill.odb]
 set kept     [file join $::env(RESULTS_DIR) 6_1_fill_before${round}.odb]
-if {![file exists $database]} {
-    utl::error FLW 245 "eco resume: no repaired block $database"
-}
-# A rerun starts again from the kept block
-if {[file exists $kept]} {
-    file copy -force $kept $database
-    utl::info FLW 246 "eco resume: round $round starts again from $kept"
-} else {
-    file copy $database $kept
-}
+source [file join [file dirname [info script]] eco_procs.tcl]
+eco_start_from_kept $database $kept "eco resume: round $round"
 
 load_design 6_1_fill.odb 6_1_fill.sdc
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 set_dont_use $::env(DONT_USE_CELLS)
 
-source [file join [file dirname [info script]] eco_procs.tcl]
 source [file join [file dirname [info script]] clock_procs.tcl]
 source [file join [file dirname [info script]] slvt.tcl]
 hds_read_slvt

@@ -30,7 +30,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
     DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 .PHONY: flow-tools flow-synth flow-floorplan flow-place flow-detail-place flow-cts flow-grt flow-route flow-final
-.PHONY: flow-eco-resume
+.PHONY: flow-eco-resume flow-eco-swap
 .PHONY: flow-ci check-floorplan flow-clean
 
 flow-tools:
@@ -74,6 +74,12 @@ flow-eco-resume: flow-tools
 	@case "$(ECO_ROUND)" in 2|3) ;; *) echo "ECO_ROUND must be 2 or 3" >&2; exit 1;; esac
 	HDS_ECO_RESUME_ROUND=$(ECO_ROUND) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_resume.tcl \
 	    RUN_LOG_NAME_STEM=6_1_fill_round$(ECO_ROUND)
+
+# The leaf clock buffers of late trunk port registers swapped for their
+# SLVT twins on the block that the fill stage or a resumed round wrote
+# (flow/eco_swap.tcl); flow-final then takes the new block on
+flow-eco-swap: flow-tools
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=6_1_fill_swap
 
 # ======================================================================
 # Checks

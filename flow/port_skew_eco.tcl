@@ -320,6 +320,42 @@ proc hds_eco_centre_gate {gate_name clock_pin least most aim master max_chain de
     return 1
 }
 
+# The trunk port registers as a dict of name to {instance clock-pin}:
+# those that hds_eco_port_registers finds, joined by the registers under
+# no clock gate that match HDS_ECO_PORT_SKEW_EXTRA (glob patterns of
+# instance names). Sign-off counts each of these among its port
+# registers, and the search from the ports misses them in some sessions:
+# on R36's block it found neither u_ingress/ev_stray nor ev_drop_bist
+# (it found both on R35's), and in R37's third round the trial session
+# missed dp_open, which the same round's report after its route found;
+# the cause was not found. The mode is functional on return.
+proc hds_eco_trunk_registers_named {} {
+    set block [ord::get_db_block]
+    hds_eco_port_registers
+    set registers [dict create]
+    foreach entry $::hds_trunk_registers {
+        dict set registers [[lindex $entry 0] getName] $entry
+    }
+    foreach pattern $::env(HDS_ECO_PORT_SKEW_EXTRA) {
+        set found 0
+        foreach inst [$block getInsts] {
+            if {![string match $pattern [$inst getName]] || [$inst findITerm CLK] eq "NULL"} {
+                continue
+            }
+            incr found
+            if {[dict exists $registers [$inst getName]] || [hds_gate_of $inst] ne ""} {
+                continue
+            }
+            dict set registers [$inst getName] [list $inst [sta::find_pin "[$inst getName]/CLK"]]
+            utl::info FLW 262 "port skew: [$inst getName] added to the trunk port registers"
+        }
+        if {$found == 0} {
+            utl::error FLW 261 "port skew: no register matches $pattern"
+        }
+    }
+    return $registers
+}
+
 # A tap: a cell of master at location (um) in front of a register's
 # clock pin, fed from net; returns the cell
 proc hds_eco_tap {clock_pin master location net} {

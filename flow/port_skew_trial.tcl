@@ -59,12 +59,10 @@
 # from it by over 3 ps. A taken edit stays in place for the registers
 # after it.
 #
-# The trunk port registers are those that the port-skew step finds
-# (hds_eco_port_registers), joined by HDS_ECO_PORT_SKEW_TRIAL_EXTRA: on
-# R36's routed block that search no longer finds u_ingress/ev_stray and
-# ev_drop_bist (it found them on R35's), while sign-off counts them
-# (at TT it names ev_drop_bist as its earliest port register); the cause
-# was not found. With HDS_TRIAL_DEBUG on, every trial is logged (FLW 269).
+# The trunk port registers are those that the port-skew step finds,
+# joined by HDS_ECO_PORT_SKEW_EXTRA (hds_eco_trunk_registers_named in
+# port_skew_eco.tcl). With HDS_TRIAL_DEBUG on, every trial is logged
+# (FLW 269).
 #
 # The centre. Sign-off takes the mean of the port registers without the
 # derate; this step the mean of every register of clk with it. On R36
@@ -162,32 +160,8 @@ proc hds_trial_plan {} {
     set ::hds_trial_count 0
 
     hds_trial_spef
-    hds_eco_port_registers
+    set registers [hds_eco_trunk_registers_named]
     set mean [hds_clock_mean]
-    set registers [dict create]
-    foreach entry $::hds_trunk_registers {
-        dict set registers [[lindex $entry 0] getName] $entry
-    }
-    # Registers that sign-off counts among the port registers and the
-    # search from the ports misses (HDS_ECO_PORT_SKEW_TRIAL_EXTRA, glob
-    # patterns of instance names), if under no clock gate
-    foreach pattern $::env(HDS_ECO_PORT_SKEW_TRIAL_EXTRA) {
-        set found 0
-        foreach inst [$block getInsts] {
-            if {![string match $pattern [$inst getName]] || [$inst findITerm CLK] eq "NULL"} {
-                continue
-            }
-            incr found
-            if {[dict exists $registers [$inst getName]] || [hds_gate_of $inst] ne ""} {
-                continue
-            }
-            dict set registers [$inst getName] [list $inst [sta::find_pin "[$inst getName]/CLK"]]
-            utl::info FLW 262 "port skew trial: [$inst getName] added to the trunk port registers"
-        }
-        if {$found == 0} {
-            utl::error FLW 261 "port skew trial: no register matches $pattern"
-        }
-    }
     # The extracted offsets, carried forward by each taken edit
     set base [hds_trial_offsets $registers $mean]
     set targets {}
