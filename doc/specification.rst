@@ -652,7 +652,7 @@ table.
 7.4 Measured power
 ------------------
 
-Run R27's final database (the best routed block; it is not signed off), with
+Run R27's final database (not signed off; the R37 record gives R37's ratios), with
 its extracted parasitics, and the activity of each bench run over its own
 window, from ``make power-report`` (record: the R27 record in runs/; R17's
 figures are in its power record). Clock,

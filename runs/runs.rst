@@ -79,6 +79,7 @@ R35    c566094      global route    -85.0     --       +6.4    0         --     
 R35    f2270e9      detail route    --        --       --      --        0        --           r35_flag_loop_build.rst
 R35    907b6a2      sign-off        -66.0     -2.29    +2.9    --        0        11,104       r35_flag_loop_build.rst
 R36    156e0d8      sign-off        +6.6      0.00     +16.0   --        0        11,113       r36_second_round.rst
+R37    1975db2      sign-off        +15.2     0.00     +16.0   --        0        11,122       r37_trial_round.rst
 =====  ===========  ==============  ========  =======  ======  ========  =======  ===========  ============================
 
 (m) synthesized area with the 5,969 um2 of macros. R03 was made with
@@ -192,4 +193,8 @@ on its own with ``make flow-eco-resume ECO_ROUND=2`` in R35's build
 folder with the clone brought forward to 156e0d8, then the final stage
 and sign-off with ``--record`` on the clone at 4a41787 (R36 record); a
 third round on a copy of it, routed on the kept wires, was ended before
-its route did and has no row.
+its route did and has no row. R37 is a third repair round on R36's
+block with the port-skew edits chosen by trial (``make flow-eco-resume
+ECO_ROUND=3 HDS_ECO_PORT_SKEW_TRIAL=on`` at b6d44bd), the swap stage at
+8c80225 and the final stage, signed off with ``--record`` on the clone at
+1975db2: SIGNOFF PASS, 28 passed (R37 record).
