@@ -4,7 +4,10 @@
 
 FLOW_WORK    ?= $(CURDIR)/build/flow
 FLOW_VARIANT ?= base
-FLOW_THREADS ?= 8
+# The thread count is pinned, since a build is only known to repeat at
+# the same count, and runs/signoff.csv holds the figures of a build from
+# a clean checkout at this count.
+FLOW_THREADS ?= 14
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/hds/$(FLOW_VARIANT)
 
 # The platform sets DONT_USE_CELLS itself, so ours goes on the command
