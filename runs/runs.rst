@@ -80,6 +80,9 @@ R35    f2270e9      detail route    --        --       --      --        0      
 R35    907b6a2      sign-off        -66.0     -2.29    +2.9    --        0        11,104       r35_flag_loop_build.rst
 R36    156e0d8      sign-off        +6.6      0.00     +16.0   --        0        11,113       r36_second_round.rst
 R37    1975db2      sign-off        +15.2     0.00     +16.0   --        0        11,122       r37_trial_round.rst
+R38    684f87d      global route    -85.0     --       +6.4    0         --       --           r38_clean_checkout_build.rst
+R38    684f87d      detail route    --        --       --      --        0        --           r38_clean_checkout_build.rst
+R38    684f87d      sign-off        -62.9     -2.41    +1.5    --        0        11,105       r38_clean_checkout_build.rst
 =====  ===========  ==============  ========  =======  ======  ========  =======  ===========  ============================
 
 (m) synthesized area with the 5,969 um2 of macros. R03 was made with
@@ -197,4 +200,9 @@ its route did and has no row. R37 is a third repair round on R36's
 block with the port-skew edits chosen by trial (``make flow-eco-resume
 ECO_ROUND=3 HDS_ECO_PORT_SKEW_TRIAL=on`` at b6d44bd), the swap stage at
 8c80225 and the final stage, signed off with ``--record`` on the clone at
-1975db2: SIGNOFF PASS, 28 passed (R37 record).
+1975db2: SIGNOFF PASS, 28 passed (R37 record). R38 is the build that ``make
+signoff SIGNOFF_RUN_ARGS=--record`` gives from a clean checkout, every
+stage in one command in a clean clone with the files of 684f87d (one
+repair round): SIGNOFF FAIL on setup at SS, slew, port skew at SS and
+the clock slew at TT, which are pending rows (R38 record); its sign-off
+hold is the worst over its corners (FF).

@@ -13,81 +13,87 @@ TAP are part of the block. It is one flat level in ASAP7, clocked at
 1.2 GHz, with about 62,000 standard cells at synthesis and nine fakeram
 macros.
 
-![hds routed, run R37](doc/images/hds_routed.png)
+![hds routed, run R38](doc/images/hds_routed.png)
 
-The picture shows the routed and repaired block of run R37, drawn by
-`make layout-picture` from its final database without fill, taps and the
-supply mesh: the eight map macros as four facing pairs along the north edge
-with the rule table at the east end, the four extractor groups under them,
-the AHB, register, TAP and BIST logic in the west corner, and the datapath
-toward the south edge, where all data pins sit.
+The picture shows the routed and repaired block of run R38, the build
+from a clean checkout, drawn by `make layout-picture` from its final
+database without fill, taps and the supply mesh: the eight map macros as
+four facing pairs along the north edge with the rule table at the east
+end, the four extractor groups under them, the AHB, register, TAP and
+BIST logic in the west corner, and the datapath toward the south edge,
+where all data pins sit.
 
 ## Targets and results
 
-**The block is signed off in run R37** ([record](runs/r37_trial_round.rst)):
-`make signoff FLOW_THREADS=14 SIGNOFF_RUN_ARGS=--record` in the clone at
-1975db2 printed `SIGNOFF PASS hds: 28 passed; not applicable: frozen,
-antenna, rebuilt, levels, faults, record`, and runs/signoff.csv holds its
-figures. The release bars (`signoff run --release`) were not run. Release
-1.0 was run R21, whose verdict was SIGNOFF FAIL.
+**The block that this repository builds is not signed off.** `make
+signoff SIGNOFF_RUN_ARGS=--record` in a clean clone with the files of
+684f87d (run R38, [record](runs/r38_clean_checkout_build.rst)) built
+every stage and, with no pending row, printed `SIGNOFF FAIL hds (not
+signed off): 25 passed;
+failed: slack, clocks, electrical; not applicable: frozen, antenna,
+rebuilt, levels, faults, record`. It misses four targets, each listed
+with its figure as a pending row in signoff/pending:
 
-R37 is the block of run R36 ([record](runs/r36_second_round.rst)) with a
-third repair round, run on its own with `make flow-eco-resume ECO_ROUND=3
-FLOW_THREADS=14 HDS_ECO_PORT_SKEW_TRIAL=on` at commit b6d44bd, then `make
-flow-eco-swap` at 8c80225 and `make flow-final`. R36 is the block of run
-R35 ([record](runs/r35_flag_loop_build.rst), every stage from synthesis
-to the fill stage's first repair round in one build folder, in a clean
-clone of commit 1eed23f brought forward to c566094 and f2270e9 during the
-build) with a second repair round (`make flow-eco-resume ECO_ROUND=2` at
-156e0d8). The RTL as it stands synthesizes to R35's netlist (R36 record).
-In R37 setup is met at every corner (SS +15.2 ps), hold at every corner
-(FF +5.8 ps), port skew at every corner (SS 36.5 ps against 41.7 ps),
-slew and the clock slew (58.5 ps at TT), and routing, DRC, LVS, IR, power
-and the logic checks pass. The runs before R31 and their records are in
-the run table.
+- setup at SS: -62.9 ps on 73 endpoints (TNS -2.406 ns), in func,
+  capture and mbist;
+- slew: 80 pins over 320 ps at SS, 90 at TT and 164 at FF (worst
+  422.0 ps at FF, `g_extractor[8].u_extractor/_2343_/A2`);
+- port skew of clk at SS: 54.1 ps on 10 of 1,593 port registers
+  (`u_ingress/s1_cut`), against 41.7 ps;
+- clock slew at TT: 68.1 ps on one pin (`u_ingress/lookup_d1`), against
+  60 ps.
+
+runs/signoff.csv holds R38's figures, so the record check compares a
+build from a clean checkout with R38. With the pending rows, `make
+signoff` on R38's build printed `SIGNOFF OPEN hds (not signed off): 26
+passed; open: slack, clocks, electrical` (R38 record).
+
+The block met every sign-off check once, in run R37
+([record](runs/r37_trial_round.rst)), which this repository does not
+rebuild. R37 is R35's build with a second and a third repair round, each
+run on its own (`make flow-eco-resume ECO_ROUND=2` at 156e0d8, then
+`ECO_ROUND=3 FLOW_THREADS=14 HDS_ECO_PORT_SKEW_TRIAL=on` at b6d44bd),
+the swap stage (`make flow-eco-swap` at 8c80225) and `make flow-final`;
+`make signoff` runs none of those later steps, and the global-route
+stage and the first round have changed since R35 was built (R36
+record). R37's figures stand in the table below beside R38's, each with
+its run. Timing figures come from sign-off with extracted parasitics and
+5% OCV.
 
 The committed flow runs one repair round in the fill stage, which also
 makes the later rounds' port-skew step (with tap buffers for late trunk
 port registers and chains for early ones), repeaters on slow nets with
 one or two loads and the split of wide nets (`HDS_ECO1_LATER_EDITS =
-on`); it routes the whole block again (60 to 100 minutes). `HDS_ECO2 =
-on` adds a second round and `HDS_ECO3 = on` a third. The later rounds,
-run on their own with `make flow-eco-resume ECO_ROUND=2` or `3`
-(flow/eco_resume.tcl with flow/eco_round2.tcl), made R32 at commit
-34af4ec, R33 at commit 37ef40d, R36 at commit 156e0d8 and R37 at commit
-b6d44bd. A build from a clean checkout does not give R37 as it stands:
-the global-route stage and the first round have changed since R35 was
-built (R36 record), and from 8c80225 on the trial also counts `dp_open`
-among the port registers, for which R37 needed the swap stage (R37
-record). The RTL was frozen at commit 6d59a00 and last changed at commit
-1eed23f; e409eba changed one of its comments. The table below names the
-run of each figure. Timing figures come from sign-off with extracted
-parasitics and 5% OCV.
+on`); it routes the whole block again (70 to 100 minutes). `HDS_ECO2 =
+on` adds a second round and `HDS_ECO3 = on` a third, in the same stage;
+neither has been run in a build from a clean checkout. The RTL was
+frozen at commit 6d59a00 and last changed at commit 1eed23f; e409eba
+changed one of its comments.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup in func at SS | 1.2 GHz (833 ps), 5% OCV, 25 ps uncertainty | R37: WNS +15.2 ps, no endpoint misses; R36: +6.6 ps; R35: -66.0 ps, 70 endpoints, TNS -2.29 ns; R33: -55.3 ps, 26 endpoints | R33 to R37 | met in R36 and R37 |
-| Setup at TT and FF | 833 ps | R37: TT +125.0 ps, FF +182.1 ps; R36: TT +136.1 ps, FF +192.7 ps; R33: TT +102.2 ps, FF +173.8 ps | R33 to R37 | met |
-| Hold | 8 ps uncertainty | R37: SS +16.0 ps, TT +15.1 ps, FF +5.8 ps in every mode; R36: SS +16.0 ps, TT +12.9 ps, FF +7.9 ps; R35: SS +2.9 ps, TT +5.8 ps, FF +3.0 ps; R33: FF +1.6 ps | R33 to R37 | met |
-| Shift, capture, mbist modes | 100 MHz shift, 1.2 GHz capture | setup and hold in capture and mbist as in func; shift has no setup miss and hold as in func (R37) | R30, R35 to R37 | met in R36 and R37 |
-| Port registers | within 5% of the period (41.7 ps) of the mean clock arrival | R37: 0 of 1,593 over; SS 36.5 ps (`dp_open`, mean 656.7 ps), TT 26.4 ps, FF 28.0 ps; R36: 12 of 1,593 over at SS, 54.0 ps; R33: SS 36.7 ps | R33 to R37 | met in R37 (and in R32 and R33) |
-| Clock tree | built by script, macros on the register tree, clock slew 60 ps | R37: clock slew at TT 58.5 ps, clk latency 656.7 ps mean at SS over the port registers; R36: 58.6 ps; R35: 72.1 ps on 3 pins; R33: 50.2 ps | R28 to R37 | met in R36 and R37 |
-| Slew and capacitance | Liberty's and 320 ps | R37: no pin over at any corner (worst 284.9 ps at SS, 310.9 ps at FF, `g_extractor[6].u_extractor/_2116_/A1`), no capacitance miss; R36: none over; R35: 89 pins over at SS, 98 at TT, 115 at FF; R33: 48, 51 and 53 pins | R30 to R37 | met in R36 and R37 |
+| Core clock, setup in func at SS | 1.2 GHz (833 ps), 5% OCV, 25 ps uncertainty | R38: WNS -62.9 ps, 73 endpoints, TNS -2.41 ns (capture and mbist the same); R37: +15.2 ps; R36: +6.6 ps; R35: -66.0 ps, 70 endpoints | R35 to R38 | missed in R38 (pending row); met in R36 and R37 |
+| Setup at TT and FF | 833 ps | R38: TT +127.4 ps, FF +184.2 ps; R37: TT +125.0 ps, FF +182.1 ps | R33 to R38 | met |
+| Hold | 8 ps uncertainty | R38: SS +5.0 ps, TT +7.7 ps, FF +1.5 ps in every mode; R37: SS +16.0 ps, TT +15.1 ps, FF +5.8 ps | R33 to R38 | met |
+| Shift, capture, mbist modes | 100 MHz shift, 1.2 GHz capture | R38: capture and mbist as func (setup missed at SS), shift has no setup miss; hold met in every mode | R30, R35 to R38 | setup at SS missed in R38 (as in func) |
+| Port registers | within 5% of the period (41.7 ps) of the mean clock arrival | R38: SS 54.1 ps on 10 of 1,593 (`u_ingress/s1_cut`, mean 653.6 ps), TT 36.0 ps, FF 26.1 ps; R37: 0 over, SS 36.5 ps; R36: 12 over at SS, 54.0 ps | R33 to R38 | missed in R38 at SS (pending row); met in R37 |
+| Clock tree | built by script, macros on the register tree, clock slew 60 ps | R38: clock slew at TT 68.1 ps on 1 of 12,962 pins (`u_ingress/lookup_d1`); R37: 58.5 ps; R36: 58.6 ps; R35: 72.1 ps on 3 pins | R28 to R38 | missed in R38 (pending row); met in R36 and R37 |
+| Slew and capacitance | Liberty's and 320 ps | R38: 80 pins over at SS, 90 at TT, 164 at FF (worst 422.0 ps at FF, `g_extractor[8].u_extractor/_2343_/A2`), no capacitance miss; R37: none over (worst 310.9 ps at FF); R35: 89, 98 and 115 pins | R30 to R38 | slew missed in R38 (pending row); met in R36 and R37 |
 | Line rate | 100% of minimum packets | 100% | bench `workload` | met in RTL and gate simulation |
 | First beat in to first beat out | at most 12 cycles | 10 cycles | every bench run | met in RTL and gate simulation |
-| Cells | about 50,000 | R35 to R37: 62,691 at synthesis; R37: 70,644 placed (sign-off's and the SLVT check's counts); R36: 70,583; R35: 70,507; 61,872 at synthesis, 73,778 placed (fill and taps aside); 62,657 at synthesis with AO221x1, OAI22x1 and OA33x2 left out | R15; R19; R35 to R37 | 24% (R19 25%) over at synthesis; 16 extractors is the smallest count allowed |
-| SLVT share | at most 28% of cells | 2.34% of 70,644 (R37, three rounds); 2.17% of 70,583 (R36, two rounds); 1.55% of 70,507 (R35, one round); 1.99% (R33); 3.85% (R30, five rounds) | R30 to R37, `make check-slvt` | met |
+| Cells | about 50,000 | 62,691 at synthesis (R35 to R38); R38: 70,514 placed (the SLVT check's count); R37: 70,644; 61,872 at synthesis, 73,778 placed (fill and taps aside); 62,657 at synthesis with AO221x1, OAI22x1 and OA33x2 left out | R15; R19; R35 to R38 | 24% (R19 25%) over at synthesis; 16 extractors is the smallest count allowed |
+| SLVT share | at most 28% of cells | 1.55% of 70,514 (R38, one round); 2.34% of 70,644 (R37, three rounds); 3.85% (R30, five rounds) | R30 to R38, `make check-slvt` | met |
 | Outline | about 1.6:1 at 47% starting utilization | core 231.120 x 144.720 um, 1.597:1, 46.87%; die 235.440 x 149.040 um, 35,090.0 um2 | R15 | met |
-| Signal layers | M1 to M7 (M8, M9 for power) | M2 to M7; every round's whole route ends clean (R37's third round: 12 iterations, 68 minutes on 14 threads; R36's second round: 14 iterations, 78 minutes; R35: nine iterations, 93 minutes) | R24 to R37 | met |
-| DRC and LVS | no class of error beyond a stock block's | both pass (R24 to R37); sign-off's routing check passes on R29 to R37 | R28 to R37 | met |
-| Static IR drop | 3% at 1.25x full load (2.4% at full load) | R37: VSS 1.74% (12.2 mV), VDD 1.25% (8.8 mV), sign-off's drop items; R35 and R36: the same; R31: VSS 1.75%, VDD 1.23% (`make ir-report IR_LABEL=R31`, the drop map in doc/images) | R31, R33 to R37 | met |
-| Idle power | at most 15% of full load, at SS 100 C and TT | 8.4% at SS, 5.1% at TT (R37); 8.3% and 4.9% (R36); 8.1% and 4.7% (R33) | R30 to R37, `make check-power` | met (R37 signed off; sign-off's power check reads no ratio, so the own check stands in) |
-| Quarter-load power | at most 40% of full load, at SS 100 C and TT | 27.8% at SS, 25.8% at TT (R37); 27.7% and 25.7% (R36); 27.6% and 25.5% (R33) | R30 to R37, `make check-power` | met (as for idle power) |
-| Logic checks | equivalence, RTL match, structure, crossings, gate simulation | all pass on the final netlist | R15, R36, R37 | met |
-| Scan | 16 chains, shift through every chain | 16 chains, 18,499 bits shifted with no error on R37's final database | R15, R36, R37, `make check-scanshift` | met |
+| Signal layers | M1 to M7 (M8, M9 for power) | M2 to M7; every whole route ends clean (R38: the first route 65 minutes, the round's 71 minutes and nine iterations, on 14 threads) | R24 to R38 | met |
+| DRC and LVS | no class of error beyond a stock block's | both pass (R24 to R38); sign-off's routing check passes on R29 to R38 | R28 to R38 | met |
+| Static IR drop | 3% at 1.25x full load (2.4% at full load) | R38: VSS 1.74% (12.2 mV), VDD 1.25% (8.8 mV), sign-off's drop items; R35 to R37: the same; R31: VSS 1.75%, VDD 1.23% (`make ir-report IR_LABEL=R31`, the drop map in doc/images) | R31, R33 to R38 | met |
+| Idle power | at most 15% of full load, at SS 100 C and TT | 8.2% at SS, 4.9% at TT (R38); 8.4% at SS, 5.1% at TT (R37) | R30 to R38, `make check-power` | met (sign-off's power check reads no ratio, so the own check stands in) |
+| Quarter-load power | at most 40% of full load, at SS 100 C and TT | 27.7% at SS, 25.7% at TT (R38); 27.8% at SS, 25.8% at TT (R37) | R30 to R38, `make check-power` | met (as for idle power) |
+| Logic checks | equivalence, RTL match, structure, crossings, gate simulation | all pass on the final netlist | R15, R36 to R38 | met |
+| Scan | 16 chains, shift through every chain | 16 chains, 18,499 bits shifted with no error on R38's final database | R15, R36 to R38, `make check-scanshift` | met |
 | Four-state reset | no control output unknown after reset | 11 outputs known in 600 samples, the reset flag loop's 7 signals known, and ID and STATUS reads after reset end with OKAY within 16 hclk cycles, with the resets held 100 ns and 13.33 ns (16 clk cycles), RTL of 1eed23f | `make check-fourstate` | met in RTL simulation |
 | Bump array | one 50 um checkerboard | 15 bumps, 8 VDD and 7 VSS | `make check-bumps` | met |
-| Bench | every run passes | 16 of 16 items pass | R37 sign-off | met |
+| Bench | every run passes | 16 of 16 items pass | R38 sign-off | met |
 | Mutants | 26 of 30, 14 of 20 in control | RTL of 1eed23f: 30 of 30, 20 of 20 (default draw); 28 of 30, 19 of 20 (`--seed 2`); 30 of 30, 19 of 20 (`--seed 3`); survivors answered in the mutants record | `make mutants` | met |
 | Coverage | 90% of lines and of branches | 99.7% of lines, 99.3% of branches (RTL of 1eed23f) | `make coverage` | met |
 
@@ -96,22 +102,25 @@ the R15 record holds the report excerpts of the first full pass, and the
 R17 record those of the closure build: the tree's latency by segment, the
 router's violations by tile, the sign-off slack and the drop map.
 
-Closed: the specification and interface documents, the review table, the
-reference model, the RTL and the frozen outline, the bench with its
-mutant and coverage scores on three draws, constraints for the four modes,
-scan stitching and shift, global routing without overflow, detailed
-routing to zero violations, DRC and LVS (R24 to R37), the static drop on
-both rails, and in R37 every sign-off check: setup, hold and port skew at
-every corner, slew and the clock slew; the hand-off views (`make views
-VIEWS_THREADS=4` printed VIEWS PASS on R30's and on R31's final
-databases, each corner's Liberty written in a session of its own; only
-the list of files and their sizes was read; not run on R33 to R37) and
-the power and IR reports (the drop map not made for R37). The idle and
-quarter-load ratios, which sign-off does not read, pass in the own check
-(`make check-power`) on R37's final database. Known weaknesses, each
+Open: setup at SS, slew, port skew at SS and the clock slew at TT in a
+build from a clean checkout (R38; pending rows). Closed: the
+specification and interface documents, the review table, the reference
+model, the RTL and the frozen outline, the bench with its mutant and
+coverage scores on three draws, constraints for the four modes, scan
+stitching and shift, global routing without overflow, detailed routing
+to zero violations, DRC and LVS (R24 to R38), the static drop on both
+rails, hold at every corner, and in R37 (not rebuilt by this repository)
+every sign-off check; the hand-off views (`make views VIEWS_THREADS=4`
+printed VIEWS PASS on R30's and on R31's final databases, each corner's
+Liberty written in a session of its own; only the list of files and
+their sizes was read; not run on R33 to R38) and the power and IR
+reports (the drop map not made for R37 or R38). Known weaknesses, each
 with its record:
 
-- R37 is not what a build from a clean checkout gives (above).
+- A build from a clean checkout gives R38, not R37 (above). Reaching
+  R37's figures from a clean checkout needs the later rounds and the swap
+  stage in `make signoff`; at R35 to R37's stage times that build would
+  take about seven and a half hours on 14 threads, and none has been run.
 - The flow's search for port registers from the ports finds a different
   set in different sessions: on R36's block it missed `u_ingress/ev_stray`
   and `ev_drop_bist`, and in R37's trial session `dp_open`, all of which
@@ -119,12 +128,14 @@ with its record:
   cause was not found (R37 record).
 - The trial step's predictions came within -10.2 to +7.6 ps of the routed
   arrivals in R37, on one round only; `dp_open` is 5.1 ps inside the
-  window at SS.
+  window at SS in R37.
 - The repair routes the whole block in every round, since its router on
   the kept wires stopped with DRT-1231 on an untouched pin in every
   trial (R24, R25, R27, and twice in 86 minutes in a third round on a
   copy of R36); that route moved setup at SS from each round's estimate
-  by 5.2 ps in R37, 14 ps in R36 and 40 to 90 ps in R32, R33 and R35.
+  by 77.7 ps in R38 (+14.8 to -62.9 ps), 5.2 ps in R37, 14 ps in R36
+  and 40 to 90 ps in R32, R33 and R35.
+- Hold at FF is 1.5 ps in R38.
 - Every figure that rests on the fakeram macros' typical-only views is an
   estimate.
 
