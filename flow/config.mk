@@ -241,9 +241,11 @@ export HDS_ECO_SPLIT_HOLD       ?= on
 # on slow nets with one or two loads. R26's net from u_map/wire11356
 # had about 124 ohm/um as routed (253 ps of wire on 80 um, 51 fF),
 # against the platform's estimate of 32; 25 um of it reads about 25 ps.
-# Off by default since R31: each round routes the whole block again (60
-# to 82 minutes on 12 to 14 threads in R26 to R31), and R31, the build of
-# this flow, ran the first round only. HDS_ECO2 = on runs the second.
+# The build (make flow-final, flow/flow.mk) runs the second and third
+# rounds each in a session of its own after the fill stage
+# (flow/eco_resume.tcl), so the fill stage's own later rounds are off;
+# HDS_ECO2 = on runs the second round inside the fill stage instead,
+# which no build on record since R31 has done.
 export HDS_ECO2                  ?= off
 # The first round makes the later rounds' port-skew, wide-net and
 # repeater edits too, ahead of its own route (flow/eco.tcl); off gives
@@ -259,9 +261,8 @@ export HDS_ECO2_REPEATER          = BUFx4f_ASAP7_75t_L
 # they drive a slew miss, sit on a failing setup path at SS or come from
 # the round's own slew repair (R27's worst path: two repair buffers 63
 # and 73 um from their far loads)
-# The third round runs only after the second, and is off by default for
-# the same reason (a build with three rounds takes about 6 h 15 min on
-# 12 threads). HDS_ECO3 = on runs it.
+# Inside the fill stage the third round runs only after the second;
+# HDS_ECO3 = on runs it there, and is off for the same reason.
 export HDS_ECO3                  ?= off
 export HDS_ECO3_CENTER_LOADS      = 4
 export HDS_ECO3_CENTER_DISTANCE   = 10
@@ -322,7 +323,7 @@ export HDS_ECO_PORT_SKEW_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L H
 # extractor window paths that miss setup at SS
 export HDS_ECO_PORT_SKEW_GATE_AIM    = 40
 # In a resumed round (make flow-eco-resume), with HDS_ECO_PORT_SKEW_TRIAL
-# on, each trunk port register outside HDS_ECO_PORT_SKEW_TRIAL_AIM ps of
+# on (which make flow-final sets for the third round), each trunk port register outside HDS_ECO_PORT_SKEW_TRIAL_AIM ps of
 # the mean plus HDS_ECO_PORT_SKEW_TRIAL_CENTRE gets the move or tap whose
 # trial on the block, with the touched nets' wires estimated, lands it
 # nearest that centre (port_skew_trial.tcl); a late one's tap is one of

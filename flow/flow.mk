@@ -9,6 +9,7 @@ FLOW_VARIANT ?= base
 # a clean checkout at this count.
 FLOW_THREADS ?= 14
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/hds/$(FLOW_VARIANT)
+FLOW_LOGS     = $(FLOW_WORK)/logs/asap7/hds/$(FLOW_VARIANT)
 
 # The platform sets DONT_USE_CELLS itself, so ours goes on the command
 # line. DFFHQx4 has no scan twin, SDFL is the falling-edge scan flop,
@@ -67,20 +68,52 @@ flow-grt: flow-tools
 flow-route: flow-tools
 	$(ORFS) route
 
+# The block to GDS with every repair step: the fill stage's first round
+# of the routed-block repair (flow/eco.tcl), a second round, a third
+# round with the port-skew trial (flow/eco_resume.tcl), the leaf-buffer
+# swap (flow/eco_swap.tcl), and the final stage on the block they leave.
+# Each later step writes 6_1_fill.odb over the block that it starts
+# from, and a stamp in the results when it has ended; a step runs again
+# when the step before it is newer than its stamp, and then first drops
+# the kept starts of itself and of the steps after it, which came from
+# the older block.
 flow-final: flow-tools
+	$(ORFS) $(FLOW_RESULTS)/6_1_fill.odb
+	$(MAKE) --no-print-directory $(FLOW_RESULTS)/6_1_fill_swap.done
 	$(ORFS) finish
 
-# A later round of the routed-block repair (ECO_ROUND = 2 or 3) on the
-# block that the fill stage wrote, in a session of its own
-# (flow/eco_resume.tcl); flow-final then takes the new block on
+$(FLOW_RESULTS)/6_1_fill_round2.done: $(FLOW_LOGS)/6_1_fill.log
+	$(call flow_drop_kept,$<,before2 before3 beforeswap)
+	$(MAKE) --no-print-directory flow-eco-resume ECO_ROUND=2
+	touch $@
+
+$(FLOW_RESULTS)/6_1_fill_round3.done: $(FLOW_RESULTS)/6_1_fill_round2.done
+	$(call flow_drop_kept,$<,before3 beforeswap)
+	$(MAKE) --no-print-directory flow-eco-resume ECO_ROUND=3 HDS_ECO_PORT_SKEW_TRIAL=on
+	touch $@
+
+$(FLOW_RESULTS)/6_1_fill_swap.done: $(FLOW_RESULTS)/6_1_fill_round3.done
+	$(call flow_drop_kept,$<,beforeswap)
+	$(MAKE) --no-print-directory flow-eco-swap
+	touch $@
+
+# $(1): the step before; $(2): the kept starts older than it, which go
+flow_drop_kept = for kept in $(2); do \
+	    file=$(FLOW_RESULTS)/6_1_fill_$$kept.odb; \
+	    if [ -e $$file ] && [ $$file -ot $(1) ]; then rm -f $$file; fi; \
+	done
+
+# One later round of the routed-block repair (ECO_ROUND = 2 or 3) on the
+# block in 6_1_fill.odb, in a session of its own (flow/eco_resume.tcl);
+# flow-final runs both with the swap after them
 flow-eco-resume: flow-tools
 	@case "$(ECO_ROUND)" in 2|3) ;; *) echo "ECO_ROUND must be 2 or 3" >&2; exit 1;; esac
 	HDS_ECO_RESUME_ROUND=$(ECO_ROUND) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_resume.tcl \
 	    RUN_LOG_NAME_STEM=6_1_fill_round$(ECO_ROUND)
 
 # The leaf clock buffers of late trunk port registers swapped for their
-# SLVT twins on the block that the fill stage or a resumed round wrote
-# (flow/eco_swap.tcl); flow-final then takes the new block on
+# SLVT twins on the block in 6_1_fill.odb (flow/eco_swap.tcl); flow-final
+# runs it after the third round
 flow-eco-swap: flow-tools
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=6_1_fill_swap
 
