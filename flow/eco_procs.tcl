@@ -387,12 +387,18 @@ proc eco_release_around {inst_name} {
 # (eco.tcl, eco_round2.tcl); their messages and new cells carry
 # ::hds_eco_round.
 
-# The pins over the slew limit at SS, test controls free, as
-# report_check_types lists them. A line that does not parse stops the
-# stage.
+# The pins over the slew limit at any corner of the session (SS and FF),
+# test controls free, as report_check_types lists them, each once at its
+# worst corner. Sign-off judges slew at SS, TT and FF, and FF has the most
+# pins over: R38's sign-off read 80 at SS and 164 at FF. With SS alone,
+# the list missed the 14 pins of g_extractor[4].u_extractor/net7527 (95
+# loads on a BUFx24 SLVT driver, up to 325.3 ps at FF and under the limit
+# at SS) on R39's block after its second round, so that neither the
+# wide-net split nor the third round's centring took that net. A line
+# that does not parse stops the stage.
 proc eco2_slew_violators {} {
     with_output_to_variable text {
-        report_check_types -max_slew -violators -corner slow
+        report_check_types -max_slew -violators
     }
     set pins {}
     foreach line [split $text \n] {

@@ -75,8 +75,9 @@ flow-route: flow-tools
 # Each later step writes 6_1_fill.odb over the block that it starts
 # from, and a stamp in the results when it has ended; a step runs again
 # when the step before it is newer than its stamp, and then first drops
-# the kept starts of itself and of the steps after it, which came from
-# the older block.
+# the kept starts of itself and of the steps after it that are older
+# than the step before. A kept start is a copy that keeps the date of
+# the block it copies, so on a step run again all of them go.
 flow-final: flow-tools
 	$(ORFS) $(FLOW_RESULTS)/6_1_fill.odb
 	$(MAKE) --no-print-directory $(FLOW_RESULTS)/6_1_fill_swap.done
