@@ -16,7 +16,12 @@ proc eco_start_from_kept {database kept label} {
         file copy -force $kept $database
         utl::info FLW 246 "$label: starts again from $kept"
     } else {
+        # A copy keeps its source's date; the kept start takes the time
+        # it was made, so that flow-final's chain keeps it when the step
+        # that made it is run again, and drops it only once an earlier
+        # step has written a newer block (flow.mk)
         file copy $database $kept
+        file mtime $kept [clock seconds]
     }
 }
 

@@ -76,8 +76,9 @@ flow-route: flow-tools
 # from, and a stamp in the results when it has ended; a step runs again
 # when the step before it is newer than its stamp, and then first drops
 # the kept starts of itself and of the steps after it that are older
-# than the step before. A kept start is a copy that keeps the date of
-# the block it copies, so on a step run again all of them go.
+# than the step before, which came from an older block. A step stopped
+# part-way and run again keeps its own kept start, which carries the
+# time it was made (eco_start_from_kept), and starts from it.
 flow-final: flow-tools
 	$(ORFS) $(FLOW_RESULTS)/6_1_fill.odb
 	$(MAKE) --no-print-directory $(FLOW_RESULTS)/6_1_fill_swap.done
