@@ -8,7 +8,9 @@
 # runs one later round, HDS_ECO_RESUME_ROUND (2 or 3), in a session of
 # its own, on the fill stage's 6_1_fill.odb, so that a round can follow
 # a build whose stage ran fewer rounds without routing it again from
-# its first round. 'make flow-eco-resume ECO_ROUND=N' runs it. The round
+# its first round. 'make flow-final' (and so 'make signoff') runs it for
+# the second and then the third round after the fill stage, and 'make
+# flow-eco-resume ECO_ROUND=N' runs one round alone. The round
 # is eco_round2.tcl as the stage sources it; what differs is only that
 # this session extracts the block again (6_1_resumeN_before) where the
 # stage reads the parasitics of the route that it has just made. The

@@ -83,6 +83,9 @@ R37    1975db2      sign-off        +15.2     0.00     +16.0   --        0      
 R38    684f87d      global route    -85.0     --       +6.4    0         --       --           r38_clean_checkout_build.rst
 R38    684f87d      detail route    --        --       --      --        0        --           r38_clean_checkout_build.rst
 R38    684f87d      sign-off        -62.9     -2.41    +1.5    --        0        11,105       r38_clean_checkout_build.rst
+R39    4a2c4b8      second round    -6.2      --       +2.8    --        0        --           r39_chain_on_r38.rst
+R40    670bea6      global route    -85.0     --       +6.4    0         --       --           r40_clean_checkout_chain.rst
+R40    670bea6      detail route    --        --       --      --        0        --           r40_clean_checkout_chain.rst
 =====  ===========  ==============  ========  =======  ======  ========  =======  ===========  ============================
 
 (m) synthesized area with the 5,969 um2 of macros. R03 was made with
@@ -205,4 +208,16 @@ signoff SIGNOFF_RUN_ARGS=--record`` gives from a clean checkout, every
 stage in one command in a clean clone with the files of 684f87d (one
 repair round): SIGNOFF FAIL on setup at SS, slew, port skew at SS and
 the clock slew at TT, which are pending rows (R38 record); its sign-off
-hold is the worst over its corners (FF).
+hold is the worst over its corners (FF). R39 is the repair chain
+that ``make signoff`` runs since 4a2c4b8 (a second round, a third with
+the trial, the swap), run with ``make signoff
+SIGNOFF_RUN_ARGS=--record`` in a clean clone of 4a2c4b8 on a copy of
+R38's flow folder, so that make took R38's stages through the fill stage
+as they were; the machine was restarted during the third round's route,
+which ended the run, and the row gives the second round's reading
+after its route (the round's own extraction; hold at FF), from its log
+as read during the run (R39 record). R40 is ``make signoff
+SIGNOFF_RUN_ARGS=--record`` in a clean clone of 670bea6 with an empty
+build folder, the committed flow with the whole chain; it was stopped
+in its first round's whole route, and its global-route row equals
+R38's (R40 record).

@@ -25,14 +25,15 @@ where all data pins sit.
 
 ## Targets and results
 
-**The block that this repository builds is not signed off.** `make
-signoff SIGNOFF_RUN_ARGS=--record` in a clean clone with the files of
-684f87d (run R38, [record](runs/r38_clean_checkout_build.rst)) built
-every stage and, with no pending row, printed `SIGNOFF FAIL hds (not
-signed off): 25 passed;
-failed: slack, clocks, electrical; not applicable: frozen, antenna,
-rebuilt, levels, faults, record`. It misses four targets, each listed
-with its figure as a pending row in signoff/pending:
+**The block that this repository builds is not signed off.** No build
+of the committed flow has reached sign-off. The last build from a clean
+checkout that did is R38 ([record](runs/r38_clean_checkout_build.rst)):
+`make signoff SIGNOFF_RUN_ARGS=--record` in a clean clone with the files
+of 684f87d, whose flow ran one repair round, printed `SIGNOFF FAIL hds
+(not signed off): 25 passed; failed: slack, clocks, electrical; not
+applicable: frozen, antenna, rebuilt, levels, faults, record`. It missed
+four targets, each listed with its figure as a pending row in
+signoff/pending:
 
 - setup at SS: -62.9 ps on 73 endpoints (TNS -2.406 ns), in func,
   capture and mbist;
@@ -43,32 +44,48 @@ with its figure as a pending row in signoff/pending:
 - clock slew at TT: 68.1 ps on one pin (`u_ingress/lookup_d1`), against
   60 ps.
 
-runs/signoff.csv holds R38's figures, so the record check compares a
-build from a clean checkout with R38. With the pending rows, `make
+runs/signoff.csv holds R38's figures. With the pending rows, `make
 signoff` on R38's build printed `SIGNOFF OPEN hds (not signed off): 26
 passed; open: slack, clocks, electrical` (R38 record).
 
-The block met every sign-off check once, in run R37
-([record](runs/r37_trial_round.rst)), which this repository does not
-rebuild. R37 is R35's build with a second and a third repair round, each
-run on its own (`make flow-eco-resume ECO_ROUND=2` at 156e0d8, then
-`ECO_ROUND=3 FLOW_THREADS=14 HDS_ECO_PORT_SKEW_TRIAL=on` at b6d44bd),
-the swap stage (`make flow-eco-swap` at 8c80225) and `make flow-final`;
-`make signoff` runs none of those later steps, and the global-route
-stage and the first round have changed since R35 was built (R36
-record). R37's figures stand in the table below beside R38's, each with
-its run. Timing figures come from sign-off with extracted parasitics and
-5% OCV.
+Since R38 the flow has changed in three ways. `make signoff` runs the
+whole repair chain after the detailed route (4a2c4b8): the fill stage's
+first round, a second round, a third round whose port-skew edits are
+chosen by trial, and the leaf-buffer swap (section Tests). The rounds'
+list of slew pins takes every corner, where it took SS alone and so
+missed pins over the limit at FF only, which sign-off counts (5dcafab;
+R39 record). A step stopped part-way starts again from the block it
+started from (670bea6). R39 ran the chain on a copy of R38's build and
+was ended by a machine restart in its third round, after its second
+round's route read setup at SS -6.2 ps, 14 slew pins (all at FF, on one
+net) and hold at FF +2.8 ps (R39 record). R40, `make signoff
+SIGNOFF_RUN_ARGS=--record` in a clean clone of 670bea6 with an empty
+build folder, gave R38's figures through the detailed route, and its
+first round split the net of R39's FF-only slew pins; it was stopped
+at the start of that round's whole route
+([record](runs/r40_clean_checkout_chain.rst)).
+The whole command takes about eight hours on 14 threads at the stage
+times of R37 to R39, and about fifteen at R40's (R40 record).
 
-The committed flow runs one repair round in the fill stage, which also
-makes the later rounds' port-skew step (with tap buffers for late trunk
-port registers and chains for early ones), repeaters on slow nets with
-one or two loads and the split of wide nets (`HDS_ECO1_LATER_EDITS =
-on`); it routes the whole block again (70 to 100 minutes). `HDS_ECO2 =
-on` adds a second round and `HDS_ECO3 = on` a third, in the same stage;
-neither has been run in a build from a clean checkout. The RTL was
-frozen at commit 6d59a00 and last changed at commit 1eed23f; e409eba
-changed one of its comments.
+The block met every sign-off check once, in run R37
+([record](runs/r37_trial_round.rst)): R35's build with a second and a
+third repair round, each run on its own (`make flow-eco-resume
+ECO_ROUND=2` at 156e0d8, then `ECO_ROUND=3 FLOW_THREADS=14
+HDS_ECO_PORT_SKEW_TRIAL=on` at b6d44bd), the swap stage (`make
+flow-eco-swap` at 8c80225) and `make flow-final`. The chain that `make
+signoff` now runs makes the same kinds of step, but on a block whose
+global-route stage and first round have changed since R35 was built
+(R36 record), so a clean checkout does not give R37. R37's figures
+stand in the table below beside R38's, each with its run. Timing
+figures come from sign-off with extracted parasitics and 5% OCV.
+
+The first round also makes the later rounds' port-skew step (with tap
+buffers for late trunk port registers and chains for early ones),
+repeaters on slow nets with one or two loads and the split of wide nets
+(`HDS_ECO1_LATER_EDITS = on`); each round routes the whole block again
+(70 to 100 minutes on the machine of R38). The RTL was frozen at commit
+6d59a00 and last changed at commit 1eed23f; e409eba changed one of its
+comments.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -103,7 +120,8 @@ R17 record those of the closure build: the tree's latency by segment, the
 router's violations by tile, the sign-off slack and the drop map.
 
 Open: setup at SS, slew, port skew at SS and the clock slew at TT in a
-build from a clean checkout (R38; pending rows). Closed: the
+build from a clean checkout (R38; pending rows), and a build of the
+committed flow through sign-off (R40 stopped in its first round). Closed: the
 specification and interface documents, the review table, the reference
 model, the RTL and the frozen outline, the bench with its mutant and
 coverage scores on three draws, constraints for the four modes, scan
@@ -117,10 +135,13 @@ their sizes was read; not run on R33 to R38) and the power and IR
 reports (the drop map not made for R37 or R38). Known weaknesses, each
 with its record:
 
-- A build from a clean checkout gives R38, not R37 (above). Reaching
-  R37's figures from a clean checkout needs the later rounds and the swap
-  stage in `make signoff`; at R35 to R37's stage times that build would
-  take about seven and a half hours on 14 threads, and none has been run.
+- No build of the committed flow has reached sign-off (above). Its
+  whole run takes about eight hours on 14 threads at the stage times of
+  R37 to R39, and about fifteen at R40's, whose machine took 1.15 to 2.3
+  times as long for each stage so far (R40 record). R39 was ended by a
+  machine restart and R40 was stopped in its first round, each before its
+  end; `make signoff` run again in the same build folder goes on from
+  the step that was stopped, but a new machine starts from nothing.
 - The flow's search for port registers from the ports finds a different
   set in different sessions: on R36's block it missed `u_ingress/ev_stray`
   and `ev_drop_bist`, and in R37's trial session `dp_open`, all of which
@@ -133,8 +154,10 @@ with its record:
   the kept wires stopped with DRT-1231 on an untouched pin in every
   trial (R24, R25, R27, and twice in 86 minutes in a third round on a
   copy of R36); that route moved setup at SS from each round's estimate
-  by 77.7 ps in R38 (+14.8 to -62.9 ps), 5.2 ps in R37, 14 ps in R36
-  and 40 to 90 ps in R32, R33 and R35.
+  by 77.7 ps in R38 (+14.8 to -62.9 ps), 26.7 ps in R39's second round
+  (+20.5 to -6.2 ps), 5.2 ps in R37, 14 ps in R36 and 40 to 90 ps in
+  R32, R33 and R35. The cause was not found; each later round mends
+  what the route before it moved.
 - Hold at FF is 1.5 ps in R38.
 - Every figure that rests on the fakeram macros' typical-only views is an
   estimate.
@@ -213,22 +236,33 @@ checks are:
 
 `make flow-detail-place` runs the placement alone, `make flow-grt` the
 build up to global route and its repair, and `make layout-picture` draws
-the picture above. The fill stage runs the repair's first round, and the
-later ones with `HDS_ECO2=on` (and `HDS_ECO3=on`); `make flow-eco-resume
-ECO_ROUND=2` (or 3) runs one later round in a session of its own on the
-block that the stage wrote (`flow/eco_resume.tcl`, which keeps that block
-as `6_1_fill_before2.odb` and starts from it again on a rerun), and
-`make signoff` then takes the new block on from the final stage. With
-`HDS_ECO_PORT_SKEW_TRIAL=on` on that command line, the round's
-port-skew step for the trunk port registers chooses each move or tap by
-trying it on the block in a session of its own, with the touched nets'
-wires estimated and every other net extracted (`flow/port_skew_trial.tcl`,
-about 7 s a trial and 25 to 35 minutes for the 16 registers of R36's
-block); the plan it writes (`6_1_port_skew_plan3.txt` beside the block)
-is then made in the round. `make flow-eco-swap` (`flow/eco_swap.tcl`)
-swaps the leaf clock buffer of each trunk port register over 30 ps
-behind the mean for its SLVT twin on the routed block, with no route;
-`make flow-final` then takes that block on.
+the picture above. After the detailed route, `make flow-final` (and so
+`make signoff`) runs four repair steps and then the final stage on the
+block they leave:
+
+1. the fill stage with the repair's first round (`flow/eco.tcl`);
+2. a second round in a session of its own, `make flow-eco-resume
+   ECO_ROUND=2` (`flow/eco_resume.tcl`);
+3. a third round the same way, `ECO_ROUND=3 HDS_ECO_PORT_SKEW_TRIAL=on`,
+   whose port-skew step for the trunk port registers chooses each move
+   or tap by trying it on the block in a session of its own, with the
+   touched nets' wires estimated and every other net extracted
+   (`flow/port_skew_trial.tcl`, about 7 s a trial and 25 to 35 minutes
+   for the 16 registers of R36's block), and writes its plan beside the
+   block (`6_1_port_skew_plan3.txt`);
+4. the swap stage, `make flow-eco-swap` (`flow/eco_swap.tcl`), which
+   swaps the leaf clock buffer of each trunk port register over 30 ps
+   behind the mean for its SLVT twin on the routed block, with no route.
+
+Each round routes the whole block again from its guides. Steps 2 to 4
+keep the block that they start from (`6_1_fill_before2.odb`,
+`6_1_fill_before3.odb`, `6_1_fill_beforeswap.odb`), write
+`6_1_fill.odb` over it and leave a stamp in the results when they end
+(`6_1_fill_round2.done` and so on); make runs a step again when the
+step before it is newer than its stamp, and a step stopped part-way
+starts again from its kept block. `HDS_ECO2=on` and `HDS_ECO3=on` run
+the later rounds inside the fill stage instead, which no build on
+record since R31 has done.
 
 The hand-off and report targets work on the final database of a build:
 
